@@ -38,3 +38,9 @@ name = ["clk_b"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline: a 2:1 core at 53% utilization of the frozen RTL's placed area
+# (4,463 um2 with the four memories, 8,421 um2 of core) and a 1.08 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 8850.0

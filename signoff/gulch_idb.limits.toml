@@ -94,3 +94,9 @@ min = 120.0
 [[goal]]
 figure = "bench_a_burst_gbps"
 min = 139.4
+
+# Outline: the 8:1 strip over that bank outline (67.05 um high) and two
+# 22.14 um corridors, 111.33 x 890.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 99200.0
