@@ -330,7 +330,10 @@ The egress of a direction lies in the destination domain (AB egress on b_tx). Ea
 bank passes its packets to a staging FIFO of 6 beats at the top, which is the round
 trip of its push credits, so one bank alone can fill every cycle of b_tx. The egress
 picks among the banks by packet in round-robin order, so changing banks costs no
-cycle, and an output queue of 2 beats lies between the egress and the port.
+cycle, and an output queue of 2 beats lies between the egress and the port. When
+packets of several banks are ready at once, the banks take their turns in the order
+0, 1, 2, 3, 0. After a reset of its own domain the egress starts as if bank 0 had
+sent the last packet, so bank 1 has the first turn.
 Within a bank the reader also picks among the slots by packet in round-robin order.
 Packets of one path leave in the order they were accepted. The order between packets
 of different paths is free.

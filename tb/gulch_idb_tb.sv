@@ -32,6 +32,9 @@ module gulch_idb_tb;
   logic [63:0] a_time = A_TIME_BASE;
   logic [63:0] b_time = B_TIME_BASE;
 
+  // a held clock skips its rising edges and keeps its phase
+  bit     clock_held [2] = '{1'b0, 1'b0};
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_a));
     void'($value$plusargs("test=%s", test_name));
@@ -46,7 +49,7 @@ module gulch_idb_tb;
     #0.013;
     high = $floor(period_a * 500.0) / 1000.0;
     forever begin
-      clk_a = 1'b1;
+      clk_a = !clock_held[0];
       #(high);
       clk_a = 1'b0;
       #(period_a - high);
@@ -56,7 +59,7 @@ module gulch_idb_tb;
   initial begin
     #0.377;
     forever begin
-      clk_b = 1'b1;
+      clk_b = !clock_held[1];
       #(period_b / 2.0);
       clk_b = 1'b0;
       #(period_b / 2.0);
@@ -196,12 +199,12 @@ module gulch_idb_tb;
   );
 
   reset_monitor #(.DOMAIN(0)) u_reset_a (
-    .clk (clk_a), .rst_n (rst_a_n), .rx_tvalid (a_rx_tvalid), .rx_tready (a_rx_tready),
+    .clk (clk_a), .rst_n (rst_a_n), .scan_mode (scan_mode), .rx_tvalid (a_rx_tvalid), .rx_tready (a_rx_tready),
     .tx_tvalid (a_tx_tvalid), .crd_valid (a_crd_valid)
   );
 
   reset_monitor #(.DOMAIN(1)) u_reset_b (
-    .clk (clk_b), .rst_n (rst_b_n), .rx_tvalid (b_rx_tvalid), .rx_tready (b_rx_tready),
+    .clk (clk_b), .rst_n (rst_b_n), .scan_mode (scan_mode), .rx_tvalid (b_rx_tvalid), .rx_tready (b_rx_tready),
     .tx_tvalid (b_tx_tvalid), .crd_valid (b_crd_valid)
   );
 
@@ -1059,6 +1062,50 @@ module gulch_idb_tb;
     end
   endtask
 
+  // First egress choice after a reset of the destination domain. Its clock is held while the other domain
+  // writes a one-beat packet into every bank, in an order other than the turns, so all four readers push in
+  // the same cycle once the clock runs again. Without the hold no two banks reach the egress of A together,
+  // because clk_a is faster than clk_b and one ingress writes one beat a cycle.
+  int write_order [4] = '{3, 0, 2, 1};
+
+  task automatic first_choice(input int domain);
+    int       other;
+    int       delivered [$];
+    string    order;
+    tb_packet packet [4];
+    other = 1 - domain;
+    for (int bank = 0; bank < 4; bank++) setup_layout(other, PATHS * bank + 7);
+    wait_quiet();
+    pulse_reset(domain, 5);
+    wait_resumed(domain, "first choice after reset");
+    wait_resumed(other, "first choice after reset");
+    cycles(domain, 2);
+    #0.2;
+    clock_held[domain] = 1;
+    foreach (write_order[index]) begin
+      int bank;
+      bank = write_order[index];
+      send_one(other, path_hop(other, PATHS * bank + 7), 8, packet[bank]);
+    end
+    wait_sent(other);
+    cycles(other, 40);
+    #0.3;
+    clock_held[domain] = 0;
+    wait_quiet();
+
+    // delivery order against the turns from bank 1
+    for (int bank = 0; bank < 4; bank++) begin
+      if (packet[bank].t_delivered == 0) model.fail($sformatf("first choice: packet of bank %0d not delivered", bank));
+      delivered.push_back(bank);
+    end
+    delivered.sort() with (packet[item].t_delivered);
+    foreach (delivered[index]) order = {order, $sformatf(" %0d", delivered[index])};
+    if (order != " 1 2 3 0")
+      model.fail($sformatf("first choice after a reset of domain %0d: banks left in the order%s, expected 1 2 3 0",
+                           domain, order));
+    model.note($sformatf("first choice after a reset of domain %0d: banks left in the order%s", domain, order));
+  endtask
+
   task automatic run_reset(input int domain);
     int          other;
     real         period_x;
@@ -1186,6 +1233,7 @@ module gulch_idb_tb;
     gen_on[AB] = 0;
     gen_on[BA] = 0;
     for (int dir = 0; dir < 2; dir++) model.sink_stall_pct[dir] = 0;
+    first_choice(domain);
     finish_run();
   endtask
 
@@ -1541,9 +1589,31 @@ module gulch_idb_tb;
     join
   endtask
 
-  // Every pin falls with scan_mode = 1 and the ring pin also rises again. The functional resets would
-  // act only at edge 3 and edge 4, so the ring node would still answer the first read and miss the second.
-  // scan_mode returns to 0 only when each synchronizer output already equals its pin.
+  // Pin rises 0.2 ns before clk_cfg edge C0, and the data word of a read of the domain's aggregate budget is
+  // taken at edge C2. The node samples the domain's reset for that word at C0. Only a reset taken from the pin
+  // has ended by then. The synchronized one ends at edge 4 of the domain, after C0, and the read would be refused.
+  task automatic shift_release_domain(input int domain);
+    logic [31:0] status;
+    logic [31:0] word;
+    string       what;
+    what = $sformatf("shift mode: read of domain %0d as its pin rises", domain);
+    @(posedge clk_cfg);
+    #(period_cfg - 0.2);
+    reset_domain_pin(domain, 1'b1);
+    remote_command(0, domain_base(domain) + OFS_AGG, 32'h0);
+    ring_quiet();
+    status_settled(what, status);
+    if (status[3:0] !== 4'b0010) model.fail($sformatf("%s: STATUS 0x%0h, expected done without error", what, status));
+    local_read(REG_RDATA, word);
+    if (word !== 32'd512) model.fail($sformatf("%s: RDATA 0x%08h, expected the budget 512", what, word));
+    local_write(REG_STATUS, 32'hE);
+    wait_resumed(domain, what);
+  endtask
+
+  // Each domain pin falls and rises with scan_mode = 1 while the other domain runs, and the ring pin falls and
+  // rises during the fall of A. The functional resets would act only at edge 3 and edge 4, so the ring node
+  // would still answer the first ID read and miss the second. scan_mode returns to 0 only when each
+  // synchronizer output already equals its pin.
   task automatic shift_mode_reset();
     logic [31:0] returned;
     wait_resumed(0, "shift mode");
@@ -1551,7 +1621,6 @@ module gulch_idb_tb;
     scan_mode = 1'b1;
     fork
       shift_reset_domain(0);
-      shift_reset_domain(1);
       begin
         shift_ring_read(1'b0, returned);
         if (returned !== 32'h0) model.fail($sformatf("shift mode: ring node answered ID 0x%08h in reset", returned));
@@ -1562,6 +1631,9 @@ module gulch_idb_tb;
         cycles(2, 4);
       end
     join
+    shift_release_domain(0);
+    shift_reset_domain(1);
+    shift_release_domain(1);
     scan_mode = 1'b0;
     wdata_hi_known = 0;
     model.note("shift-mode reset checked on every domain");

@@ -7,6 +7,7 @@ module reset_monitor #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_mode,
   input  logic rx_tvalid,
   input  logic rx_tready,
   input  logic tx_tvalid,
@@ -16,20 +17,24 @@ module reset_monitor #(
   import gulch_tb_pkg::*;
 
   // edges of section 10.1, counted from the pin change
-  localparam int QUIET_EDGE     = 3;
-  localparam int POWER_ON_EDGE  = 5;
-  localparam int WALK_END_EDGE  = 4 + WALK;
-  localparam int RESUME_EDGE    = 4 + WALK + 16;
+  localparam int QUIET_EDGE       = 3;
+  localparam int POWER_ON_EDGE    = 5;
+  localparam int LEAVE_EDGE       = 4;
+  localparam int SHIFT_LEAVE_EDGE = 1;
 
   int  edges_low;
   int  edges_high;
+  int  walk_end_edge;
+  int  resume_edge;
   bit  seen_fall;
   bit  resumed;
 
   initial begin
-    edges_low  = 0;
-    edges_high = RESUME_EDGE + 8;
-    resumed    = 1;
+    edges_low     = 0;
+    walk_end_edge = LEAVE_EDGE + WALK;
+    resume_edge   = LEAVE_EDGE + WALK + 16;
+    edges_high    = resume_edge + 8;
+    resumed       = 1;
   end
 
   always @(negedge rst_n) begin
@@ -39,9 +44,12 @@ module reset_monitor #(
     model.on_reset_fall(DOMAIN);
   end
 
+  // in shift mode the logic leaves reset with the pin
   always @(posedge rst_n) begin
-    edges_high = 0;
-    resumed    = 0;
+    edges_high    = 0;
+    resumed       = 0;
+    walk_end_edge = (scan_mode ? SHIFT_LEAVE_EDGE : LEAVE_EDGE) + WALK;
+    resume_edge   = walk_end_edge + 16;
     model.note($sformatf("domain %0d reset pin rises", DOMAIN));
     model.on_reset_rise(DOMAIN);
   end
@@ -64,12 +72,12 @@ module reset_monitor #(
       end
     end else begin
       edges_high++;
-      if (edges_high <= WALK_END_EDGE && rx_tready !== 1'b0)
+      if (edges_high <= walk_end_edge && rx_tready !== 1'b0)
         model.fail($sformatf("domain %0d: rx_tready high at edge %0d after reset, before the clear walk ended",
                              DOMAIN, edges_high));
       if (rx_tready === 1'b1) resumed = 1;
       // one more edge is allowed for a ring access to the table at the end of the walk
-      if (edges_high == RESUME_EDGE + 2 && !resumed)
+      if (edges_high == resume_edge + 2 && !resumed)
         model.fail($sformatf("domain %0d: rx_tready still low %0d edges after reset", DOMAIN, edges_high));
     end
   end
