@@ -67,6 +67,7 @@ check-cells: $(BUILD)/lib/approved_cells.txt
 include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include model/model.mk
 -include tests/checks.mk
 -include tools/checks_tools.mk

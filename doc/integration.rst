@@ -8,11 +8,59 @@ Gulch-IDB integration notes
 gulch_idb is a hard macro in the strip between the router cores of domain A and
 domain B, 889.92 x 111.24 um, with the A-side ports on its north edge, the B-side
 ports on its south edge, and the ring, scan, clk_cfg and rst_cfg_n ports on its west
-edge. It routes signals on M1 to M7 and carries power on M8 and M9. Ports and
-behaviour are given in the Gulch-IDB interface specification, and the floorplan in the
+edge. It contains four copies of the hardened partition crossing_bank (131.76 x
+66.96 um), two path table memories and, inside the banks, sixteen buffer memories.
+It routes signals on M1 to M7 and carries power on M8 and M9. Ports and behaviour
+are given in the Gulch-IDB interface specification, and the floorplan in the
 Gulch-IDB implementation plan.
 
-2 Clocks and resets
+Layout figures below are those of run r08, whose layouts the hand-off views of
+section 10 are built from.
+
+2 Pin plan
+==========
+
+Every signal pin lies on the die edge of its interface. The north and south pins are
+on M5 and the west pins on M4, and the bits of each north and south bus are placed in
+order. The following table gives each group of pins with its span along the edge,
+measured from the die's lower left corner in the final DEF of run r08. The LEF view
+of section 10 holds the exact shapes.
+
+=============================================  =====  =====  ======================
+Pins                                           Edge   Layer  Span (um)
+=============================================  =====  =====  ======================
+a_rx_tdata                                     north  M5     x 320.17 to 332.36
+a_crd_count, a_crd_valid, a_crd_hopid          north  M5     x 341.58 to 346.48
+a_rx_tkeep, a_rx_tlast                         north  M5     x 348.11 to 352.14
+a_rx_tvalid, a_rx_tready                       north  M5     x 362.60 to 363.28
+a_time                                         north  M5     x 396.97 to 403.02
+clk_a                                          north  M5     x 412.33
+rst_a_n                                        north  M5     x 425.48
+a_tx_tvalid, a_tx_tready, a_tx_tlast           north  M5     x 458.41 to 458.60
+a_tx_tdata, a_tx_tkeep                         north  M5     x 458.70 to 477.71
+b_rx_tdata                                     south  M5     x 326.51 to 338.70
+b_crd_count, b_crd_hopid                       south  M5     x 346.48 to 351.85
+b_rx_tlast, b_rx_tkeep                         south  M5     x 349.26 to 350.80
+b_crd_valid                                    south  M5     x 364.14
+b_rx_tvalid, b_rx_tready                       south  M5     x 375.47 to 376.91
+rst_b_n                                        south  M5     x 380.75
+b_time                                         south  M5     x 397.16 to 403.21
+clk_b                                          south  M5     x 429.80
+b_tx_tdata                                     south  M5     x 439.31 to 451.50
+b_tx_tvalid, b_tx_tready, b_tx_tlast           south  M5     x 468.01 to 478.38
+b_tx_tkeep                                     south  M5     x 491.24 to 492.68
+ring_out_data, ring_out_valid, ring_out_first  west   M4     y 1.93 to 22.86
+rst_cfg_n                                      west   M4     y 18.92
+ring_in_data, ring_in_valid, ring_in_first     west   M4     y 12.97 to 32.94
+clk_cfg                                        west   M4     y 33.90
+scan_in, scan_out, scan_en, scan_mode          west   M4     y 10.96 to 103.31
+VDD, VSS                                       top    M9     bump pads (section 5)
+=============================================  =====  =====  ======================
+
+The pin order along each edge follows from the layout and can change with it. The
+edges and layers are fixed by the floorplan scripts.
+
+3 Clocks and resets
 ===================
 
 The block needs the clocks and resets of the following table. The three clocks are
@@ -26,24 +74,131 @@ clk_b      1.0 GHz     100 MHz    south  rst_b_n, with domain B
 clk_cfg    200 MHz     100 MHz    west   rst_cfg_n, with the ring
 =========  ==========  =========  =====  ==================================
 
-Each reset is active low and may be asserted asynchronously. It must stay low for at
-least 3 cycles of its clock, and the clock must run while it is low. Each domain can
-be reset alone, and the other domain then flushes and stalls its ingress until the
-reset domain is released (Gulch-IDB interface specification, section 10). The
-domain's tready, tvalid and crd_valid outputs are set to 0 at the second edge after
-the pin falls, one cycle before the logic resets, so no transfer takes place from the
-third edge on. rst_a_n should come from the reset of router core A and rst_b_n from
-that of core B, because the bridge returns no credits to a core across its own reset.
+Each clock pin drives one tree inside the block. The following table gives the
+insertion delay from each pin to its registers at the slow corner (routed report of
+run r08). The bank registers are counted with the tree inside the bank.
 
-3 Register ring
+=========  =====================
+Clock      Insertion delay (ps)
+=========  =====================
+clk_a      376 to 492
+clk_b      351 to 439
+clk_cfg    248 to 293
+=========  =====================
+
+Each reset is active low and may be asserted asynchronously. It must stay low for at
+least 3 cycles of its clock, and the clock must run while it is low. The block
+releases it synchronously in its own domain. The domain's tready, tvalid and
+crd_valid outputs are set to 0 at the second edge after the pin falls, one cycle
+before the logic resets, so no transfer takes place from the third edge on.
+
+rst_a_n should come from the reset of router core A and rst_b_n from that of core B,
+because the bridge returns no credits to a core across its own reset. Each domain can
+be reset alone, and the other domain then flushes and stalls its ingress until the
+reset domain is released (Gulch-IDB interface specification, section 10).
+
+No order is needed among the three reset pins. At power-on both domains are in reset,
+and the flush handshake runs in both directions whichever domain is released first
+(Gulch-IDB interface specification, section 10.4). After its pin rises, a domain
+walks its path table for 2048 cycles, and its tready rises no later than edge
+4 + 2048 + 16 once the other domain has finished its flush. The ring node forwards
+words during its own reset, so rst_cfg_n can be released before or after the domain
+resets. In shift mode the internal resets follow the pins, so all three pins must be
+held high while the chains shift.
+
+4 Port budgets
+==============
+
+Each port has a share of its clock's period outside the block, which the chip must
+meet. Input delays are measured from the clock edge at the block's registers to the
+arrival at the pin, and output delays from the pin to the capturing register outside,
+setup included. Both count from the mean clock arrival of the block's registers on
+the port's clock. The hand-off constraints of section 10 name the register nearest
+that mean as the reference pin of every port delay.
+
+The following table gives the functional budgets. Every minimum delay is 0, so an
+input must not change before the reference edge, and the chip's capture of an output
+must need no hold time past that edge.
+
+=====================================  =======  =======  ==================
+Ports                                  Clock    Period   Max delay
+=====================================  =======  =======  ==================
+inputs a_rx_*, a_tx_tready, a_time     clk_a    909 ps   360 ps
+outputs a_rx_tready, a_tx_*, a_crd_*   clk_a    909 ps   360 ps
+inputs b_rx_*, b_tx_tready, b_time     clk_b    1000 ps  400 ps
+outputs b_rx_tready, b_tx_*, b_crd_*   clk_b    1000 ps  400 ps
+ring_in_*, ring_out_*                  clk_cfg  5000 ps  2500 ps
+scan_in, scan_out [0, 2, 4, 6, 8]      clk_a    909 ps   360 ps, hold only
+scan_in, scan_out [1, 3, 5, 7, 9]      clk_b    1000 ps  400 ps, hold only
+scan_in, scan_out [10]                 clk_cfg  5000 ps  2500 ps, hold only
+=====================================  =======  =======  ==================
+
+Scan data moves only in shift mode, so in functional mode the scan ports are timed
+for hold alone. In shift mode every clock runs at 10 ns and the tester has 2 ns of
+the period on every port, input and output.
+
+The remaining constraints of both modes are given in the following table.
+
+============================================  ===========================================
+Item                                          Value
+============================================  ===========================================
+driver of every input                         BUFx4_ASAP7_75t_R
+load on every output                          5 fF
+slew limit, fanout limit                      250 ps, 32
+clock uncertainty, setup                      27 ps clk_a, 30 ps clk_b, 150 ps clk_cfg
+clock uncertainty, hold                       8 ps
+on-chip variation                             5% early and late, cells and wires
+rst_a_n, rst_b_n, rst_cfg_n, functional mode  one period of their own clock, no hold
+rst_a_n, rst_b_n, rst_cfg_n, shift mode       5 ns, no hold
+crossings between the clocks                  909 ps, 1000 ps where clk_a is not involved
+============================================  ===========================================
+
+5 Supply
+========
+
+The block has one supply pair, VDD and VSS, and no power switch. Its M8 and M9 straps
+form a mesh over the whole strip, and M8 and M9 carry no signal. The supply pins are
+bump pads on the M9 straps, at the points where the chip's bumps must connect, since
+sign-off feeds the grid only through them. The following table gives the pads of run
+r08.
+
+=====  ====  ===========================  ======================
+Rail   Pads  Columns (x of centre, um)    Rows (y of centre, um)
+=====  ====  ===========================  ======================
+VDD    34    34.38 + 50 k, k = 0 to 16    30.62 and 80.62
+VSS    36    9.38 + 50 k, k = 0 to 17     30.62 and 80.62
+=====  ====  ===========================  ======================
+
+Each pad is 16 um long and covers a bundle of two 2 um M9 straps whose centres lie
+6 um apart, with a pin shape on each strap. The M9 straps of each rail repeat every
+50 um along the strip.
+
+The static IR drop limit of the block is 3% of the supply per rail, counted from the
+bump pads, and is shared as 2.5% for the top and 0.5% for the bank, because a bank's
+grid hangs from the top's grid at its M6 supply pins and the two drops add. The
+following table gives the drops of run r08 on the workload run's power.
+
+=====  ==========  ==========  =================
+Rail   Top         Bank        Block, pad to cell
+=====  ==========  ==========  =================
+VDD    1.97%       0.39%       2.36%
+VSS    2.14%       0.39%       2.53%
+=====  ==========  ==========  =================
+
+The drop ahead of the pads (package, bumps and any chip grid above M9) is not part of
+the block's 3%. Of that 3%, the block leaves 0.47% on VSS and 0.64% on VDD unused,
+which is the share that the chip may add where it holds every cell within 3% of the
+supply. The block's power at the typical corner is 210.05 mW on the workload run,
+43.09 mW of it in each bank (run r08).
+
+6 Register ring
 ===============
 
 The ring node can sit at any position in the chip's register ring. It forwards every
 word with one clk_cfg cycle of latency, also during its reset, so it never breaks the
-chain. Its node ID is 0x1D, set by the parameter NODE_ID of gulch_idb. The ring ports
-are budgeted for 2.5 ns of external delay in the 5 ns cycle.
+chain. Its node ID is 0x1D, set by the parameter NODE_ID of gulch_idb.
 
-4 Time inputs
+7 Time inputs
 =============
 
 a_time and b_time carry the 64-bit time of each domain, synchronous to clk_a and
@@ -51,7 +206,7 @@ clk_b and sampled on their rising edges. Both must count in the same unit, becau
 bridge adds their difference to the timestamps of time-sync packets. The difference
 includes a sampling delay of 2 to 4 clk_b cycles.
 
-5 Software
+8 Software
 ==========
 
 After a domain's reset the table of its source direction is all zero. A ring access
@@ -87,34 +242,120 @@ for AB and 22 + n for BA with n-beat packets (Gulch-IDB implementation plan, sec
 5.4). That figure assumes a core that can send a beat two cycles after a credit
 record appears on its pins.
 
-6 Scan
+9 Scan
 ======
 
 The block has eleven scan chains, one per clock domain in each bank and one per
 domain at the top, on scan_in[10:0] and scan_out[10:0] (Gulch-IDB implementation plan,
 section 8). No chain crosses a clock domain. In shift mode scan_en and scan_mode are
 1, every clock runs at 100 MHz and the internal resets follow the reset pins. In
-functional mode both are held at 0. Because scan_mode = 1 takes the internal resets
-from the pins, the reset pins must be held high during shift.
+functional mode both are held at 0. The scan flops have an inverting output only, so
+a chain can invert its data, and the scan shift check reports the polarity of each
+chain with its length.
 
-7 Hand-off views
-================
+The following table gives the chains and their lengths in run r08. The lengths
+follow the stitch order and are refreshed from the scan shift check whenever the
+chains are restitched.
 
-The Makefile builds the views of the following table for both levels. The top's
-views contain the banks, and the bank's views serve hierarchical timing and checks.
+=======  =======  =======  ============================  ==============
+Chain    Clock    Level    Ports                         Flops (r08)
+=======  =======  =======  ============================  ==============
+0        clk_a    bank 0   scan_in[0], scan_out[0]       2,452
+1        clk_b    bank 0   scan_in[1], scan_out[1]       2,452
+2        clk_a    bank 1   scan_in[2], scan_out[2]       2,452
+3        clk_b    bank 1   scan_in[3], scan_out[3]       2,452
+4        clk_a    bank 2   scan_in[4], scan_out[4]       2,452
+5        clk_b    bank 2   scan_in[5], scan_out[5]       2,452
+6        clk_a    bank 3   scan_in[6], scan_out[6]       2,452
+7        clk_b    bank 3   scan_in[7], scan_out[7]       2,452
+8        clk_a    top      scan_in[8], scan_out[8]       5,862
+9        clk_b    top      scan_in[9], scan_out[9]       5,855
+10       clk_cfg  top      scan_in[10], scan_out[10]     179
+=======  =======  =======  ============================  ==============
 
-=========  ==============================================================
-View       Contents
-=========  ==============================================================
-GDS        layout of crossing_bank, and of gulch_idb with the banks merged
-LEF        abstract with pins, blockages and supply pins (M6 bank, M9 top)
-Liberty    timing model at the slow (setup) and fast (hold) corners
-netlist    Verilog of the routed design, ECOs included
-SPEF       parasitics extracted at each sign-off corner
-SDC        constraints of the func and shift modes
-=========  ==============================================================
+The tester's shift time follows the longest chain, 5,862 cycles of 10 ns in run r08.
 
-The memories are abstract views, a LEF and Liberty from the kit for
-fakeram7_2048x39 and the project's generated view for sram_2clk_128x64, so the GDS
-does not contain their layout. Timing through the buffer memories rests on a
-typical-only view derated by 10% and is an estimate.
+10 Hand-off views
+=================
+
+``make views`` builds the views of both levels from the final layouts into
+build/views/crossing_bank and build/views/gulch_idb. The chip uses the views of
+gulch_idb, which contain the banks. The bank's views are those that the top was laid
+out and timed with, and serve hierarchical timing and checks. Each view is rebuilt
+when the content of the final layout that it comes from changes. The following table
+lists the views of a level LEVEL.
+
+============================  ==========================================================
+File                          Content and source
+============================  ==========================================================
+LEVEL.gds                     the final layout; the top's has the bank layout merged in
+LEVEL.lef                     abstract written from the final database: signal pins,
+                              supply pins (M6 bank, M9 top) and an obstruction over the
+                              whole outline on every layer that the layout uses (M1 to
+                              M6 bank, M1 to M9 top)
+LEVEL_CORNER.lib              timing model at SS (slow), TT (typical) and FF (fast),
+                              each written in a session that reads only its corner's
+                              libraries, from the functional constraints without the
+                              input driving cell, on the extracted wires
+LEVEL.v                       netlist without supplies and without fill, decap, tap and
+                              endcap cells
+LEVEL.supply.v                netlist with VDD and VSS connected, every cell included
+LEVEL.spef                    parasitics extracted with the kit's extraction rules
+LEVEL.MODE.sdc                constraints of the func and shift modes, written from a
+                              session on the final layout with every budget resolved to
+                              a number and a reference pin; they read no other file
+============================  ==========================================================
+
+The kit's extraction rules hold one extraction model, so one SPEF serves the slow,
+typical and fast corners, as it does in sign-off.
+
+``make views-check`` reads each view once in a fresh session of the router and keeps
+the session's log as readback_NAME.log beside the views. It reads the LEF on the
+technology LEF, each Liberty file alone, and each netlist linked with its SPEF and
+the constraints of each mode. The bank's LEF and Liberty are read where they are
+used, linked into the top's netlist at each corner. A read-back fails on an error, on
+a constraint that names no object, on a log that lacks the read of its view, and on
+an SDC that sources a file or reads the environment. The same target compares the
+clock-to-output arcs of the slow and fast timing views and fails unless the fast
+view is the faster one. ``make views-check-bad`` shows both checks failing on bad
+inputs: a bank timing view cut off in its first pin, a fast view that carries the
+slow figures, and an SDC that sources a file.
+
+The following table gives the clock-to-output figures of a few outputs of the top's
+views built from the r08 layouts, at the least clock slew and load of each table.
+
+==============  =======  ==================  ==================
+Output          Clock    Slow, early/late    Fast, early/late
+==============  =======  ==================  ==================
+a_tx_tvalid     clk_a    535.9 / 567.5 ps    310.1 / 321.7 ps
+a_crd_valid     clk_a    542.1 / 565.2 ps    314.0 / 325.4 ps
+b_tx_tvalid     clk_b    515.2 / 550.0 ps    290.0 / 303.1 ps
+ring_out_valid  clk_cfg  669.5 / 693.7 ps    359.0 / 366.8 ps
+==============  =======  ==================  ==================
+
+11 What the chip must not assume
+================================
+
+The views stand for the block within the limits below.
+
+- The memories have no layout in the GDS. fakeram7_2048x39 (two path tables) and
+  sram_2clk_128x64 (four in each bank) are empty cells there, placed from their LEF
+  abstracts, and neither the kit nor the project has a layout for them.
+- The memory timing views are typical only. sram_2clk_128x64 is the project's own
+  view of the kit's single-port memory with a second clock, and each corner reads a
+  copy of its typical data. Both memories are derated by 10% each way. Every timing
+  figure through a memory, in the views and in sign-off, is an estimate.
+- The IR drop figures rest on estimated memory power, 3 mW per sram_2clk_128x64 and
+  5 mW per fakeram7_2048x39.
+- The timing views model the functional mode. Shift mode is timed from the netlist,
+  the SPEF and the shift constraints.
+- The timing views come from the router's timer. On the r08 layout it reads the top's
+  functional setup slack at the slow corner as +26.4 ps where sign-off reads
+  +50.0 ps, and both read hold at the fast corner as +7.5 to +7.6 ps (run r08).
+- The reference pins of the hand-off constraints, the pin order along each edge and
+  the chain lengths belong to the r08 layout and change with a new one. Sign-off
+  times one corner at a time and can choose another register near the mean as a
+  port's reference.
+- scan_out[9:8] are unknown in functional mode after reset on the routed top netlist
+  of run r08, because the top's clk_a and clk_b chains end on flops without reset.
+  Every functional output is known.

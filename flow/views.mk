@@ -1,0 +1,212 @@
+# ============================================================================
+# views.mk  Hand-off views of both levels and their read-back
+# ============================================================================
+
+VIEWS          := $(abspath $(BUILD))/views
+BANK_OUT       := $(VIEWS)/crossing_bank
+TOP_OUT        := $(VIEWS)/gulch_idb
+VIEW_LOGS      := $(VIEWS)/logs
+VIEW_CORNERS   := slow typical fast
+VIEW_MODES     := func shift
+
+# One thread a session, so that make -j4 keeps to four
+VIEW_THREADS   ?= 1
+
+# One session in a level's flow environment, logged to FOLDER/STEM.log
+# $(1) level folder (bank, top), $(2) log folder, $(3) log stem, $(4) script and settings
+define view_session
+$(call flow_make,$(1)) NUM_CORES=$(VIEW_THREADS) LOG_DIR=$(2) RUN_LOG_NAME_STEM=$(3) \
+	run RUN_SCRIPT=$(CURDIR)/flow/$(strip $(4)) > /dev/null || { tail -n 5 $(2)/$(3).log; exit 1; }
+endef
+
+.PHONY: views views-check views-check-arcs views-check-bad
+
+# ----------------------------------------------------------------------------
+# Crossing bank
+# ----------------------------------------------------------------------------
+
+# Layout, abstract and timing views are those the top was built with
+$(BANK_OUT)/crossing_bank.gds: $(call content,$(FLOW_BUILD)/bank/final.gds)
+	mkdir -p $(@D)
+	cp $(FLOW_BUILD)/bank/final.gds $@
+
+$(BANK_OUT)/crossing_bank.lef: $(call content,$(FLOW_BUILD)/bank/crossing_bank.lef)
+	mkdir -p $(@D)
+	cp $(FLOW_BUILD)/bank/crossing_bank.lef $@
+
+define bank_liberty
+$(BANK_OUT)/crossing_bank_$(1).lib: $(call content,$(FLOW_BUILD)/bank/crossing_bank_$(1).lib)
+	mkdir -p $$(@D)
+	cp $(FLOW_BUILD)/bank/crossing_bank_$(1).lib $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call bank_liberty,$(corner))))
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# The flow's GDS has the banks merged in
+$(TOP_OUT)/gulch_idb.gds: $(call content,$(FLOW_BUILD)/top/final.gds)
+	mkdir -p $(@D)
+	cp $(FLOW_BUILD)/top/final.gds $@
+
+$(TOP_OUT)/gulch_idb.lef: $(call content,$(FLOW_BUILD)/top/final.def flow/write_abstract.tcl)
+	mkdir -p $(@D) $(VIEW_LOGS)
+	STAGE_ODB=$(TOP_RESULTS)/6_final.odb STAGE_LEF=$@ \
+		$(PNR_SHELL) $(CURDIR)/flow/write_abstract.tcl > $(VIEW_LOGS)/gulch_idb.lef.log
+
+# Timing views, one corner a session, from constraints without the driving
+# cell. The top's flow has no typical corner, so its list is given here.
+TOP_VIEW_SDC    = $(VIEWS)/work/gulch_idb.view.sdc
+TOP_TYPICAL     = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(BANK_VIEW_DIR)/crossing_bank_typical.lib $$(TABLE_LIB)'
+
+$(TOP_VIEW_SDC): $(call content,$(TOP_SDC))
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(TOP_SDC) > $@
+
+define top_liberty
+$(TOP_OUT)/gulch_idb_$(1).lib: $(call content,$(FLOW_BUILD)/top/final.def $(TOP_VIEW_SDC) flow/write_views.tcl \
+                                 $(FLOW_BUILD)/bank/crossing_bank_$(1).lib)
+	mkdir -p $$(@D) $(VIEW_LOGS)
+	$$(call view_session,top,$(VIEW_LOGS),gulch_idb_$(1).lib,write_views.tcl \
+		VIEW_CORNER=$(1) VIEW_SDC=$(TOP_VIEW_SDC) VIEW_LIB=$$@ $(if $(filter typical,$(1)),$$(TOP_TYPICAL)))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_liberty,$(corner))))
+
+# ----------------------------------------------------------------------------
+# Netlists, parasitics and constraints of both levels
+# ----------------------------------------------------------------------------
+
+# $(1) level folder, $(2) design, $(3) output folder
+define level_views
+$(3)/$(2).v $(3)/$(2).supply.v $(3)/$(2).spef &: $(call content,$(FLOW_BUILD)/$(1)/final.def flow/handoff_netlist.tcl)
+	mkdir -p $(3) $(VIEW_LOGS)
+	$$(call view_session,$(1),$(VIEW_LOGS),$(2).netlist,handoff_netlist.tcl VIEW_DIR=$(3))
+endef
+$(eval $(call level_views,bank,crossing_bank,$(BANK_OUT)))
+$(eval $(call level_views,top,gulch_idb,$(TOP_OUT)))
+
+# The constraints measure the routed tree and read the sign-off helper, so
+# each mode is written out in a session on the final layout.
+# $(1) level folder, $(2) design, $(3) output folder, $(4) mode
+define level_sdc
+$(3)/$(2).$(4).sdc: $(call content,$(FLOW_BUILD)/$(1)/final.def $(3)/$(2).spef constraints/$(2).$(4).sdc \
+                      flow/handoff_sdc.tcl /opt/signoff/sdc.tcl)
+	mkdir -p $(3) $(VIEW_LOGS)
+	$$(call view_session,$(1),$(VIEW_LOGS),$(2).$(4).sdc,handoff_sdc.tcl VIEW_SPEF=$(3)/$(2).spef \
+		VIEW_MODE_SDC=$(CURDIR)/constraints/$(2).$(4).sdc VIEW_SDC=$$@)
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call level_sdc,bank,crossing_bank,$(BANK_OUT),$(mode))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call level_sdc,top,gulch_idb,$(TOP_OUT),$(mode))))
+
+view_files = $(addprefix $(2)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+                                   .v .supply.v .spef $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
+
+views: $(call view_files,crossing_bank,$(BANK_OUT)) $(call view_files,gulch_idb,$(TOP_OUT))
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+
+# Each view is read once in a fresh session, whose log is kept beside the
+# views. A read-back fails on an error, on a constraint that names nothing,
+# or on a log that lacks the read of a view or the script's summary line.
+READBACK_FAULTS = \[ERROR |^Error|$(UNMATCHED)
+
+# A hand-off SDC must not source a file or read the environment
+MACHINE_READS   = (^|[;{[:space:]])source[[:space:]]|::env|/opt/
+
+# $(1) level folder, $(2) log, $(3) script and settings, $(4) expected lines, quoted
+define readback
+( $(call view_session,$(1),$(dir $(2)),$(basename $(notdir $(2))),$(3)) \
+	&& ! grep -nE '$(READBACK_FAULTS)' $(2) \
+	&& for line in $(4); do grep -qF -- "$$line" $(2) || { echo "$(2) lacks: $$line"; exit 1; }; done )
+endef
+read_of         = 'read $(1) generated-by'
+
+# Every session that reads a netlist of the top links it against the bank's
+# hand-off LEF and Liberty.
+AT_TOP          = BANK_VIEW_DIR=$(BANK_OUT)
+
+# $(1) corner
+define readback_corner
+views-check-bank-$(1): views
+	$$(call readback,top,$(BANK_OUT)/readback_$(1).log,readback_netlist.tcl $(AT_TOP) \
+		$(if $(filter typical,$(1)),$$(TOP_TYPICAL)) VIEW_CORNER=$(1) VIEW_FILE=$(TOP_OUT)/gulch_idb.v \
+		VIEW_SPEF=$(TOP_OUT)/gulch_idb.spef VIEW_SDC=$(TOP_OUT)/gulch_idb.func.sdc,\
+		$$(call read_of,$(BANK_OUT)/crossing_bank.lef) $$(call read_of,$(BANK_OUT)/crossing_bank_$(1).lib) \
+		'VIEW NETLIST gulch_idb' 'VIEW SPEF' 'VIEW SDC')
+
+views-check-top-$(1): views
+	$$(call readback,top,$(TOP_OUT)/readback_$(1).log,readback_liberty.tcl \
+		VIEW_FILE=$(TOP_OUT)/gulch_idb_$(1).lib VIEW_CELL=gulch_idb,\
+		$$(call read_of,$(TOP_OUT)/gulch_idb_$(1).lib) 'VIEW LIBERTY gulch_idb_$(1)/gulch_idb')
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call readback_corner,$(corner))))
+
+# $(1) level folder, $(2) design, $(3) output folder, $(4) settings
+define readback_level
+views-check-$(1)-lef: views
+	$$(call readback,$(1),$(3)/readback_lef.log,readback_lef.tcl VIEW_FILE=$(3)/$(2).lef VIEW_CELL=$(2),\
+		$$(call read_of,$(3)/$(2).lef) 'VIEW LEF $(2)')
+
+views-check-$(1)-supply: views
+	$$(call readback,$(1),$(3)/readback_supply.log,readback_netlist.tcl $(4) \
+		VIEW_CORNER=slow VIEW_FILE=$(3)/$(2).supply.v,\
+		$$(call read_of,$(3)/$(2).supply.v) 'VIEW NETLIST $(2)')
+endef
+$(eval $(call readback_level,bank,crossing_bank,$(BANK_OUT)))
+$(eval $(call readback_level,top,gulch_idb,$(TOP_OUT),$(AT_TOP)))
+
+# $(1) level folder, $(2) design, $(3) output folder, $(4) settings, $(5) mode
+define readback_mode
+views-check-$(1)-$(5): views
+	! grep -nE '$(MACHINE_READS)' $(3)/$(2).$(5).sdc
+	$$(call readback,$(1),$(3)/readback_$(5).log,readback_netlist.tcl $(4) VIEW_CORNER=slow \
+		VIEW_FILE=$(3)/$(2).v VIEW_SPEF=$(3)/$(2).spef VIEW_SDC=$(3)/$(2).$(5).sdc,\
+		$$(call read_of,$(3)/$(2).v) $$(call read_of,$(3)/$(2).spef) $$(call read_of,$(3)/$(2).$(5).sdc) \
+		'VIEW NETLIST $(2)' 'VIEW SPEF' 'VIEW SDC')
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call readback_mode,bank,crossing_bank,$(BANK_OUT),,$(mode))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call readback_mode,top,gulch_idb,$(TOP_OUT),$(AT_TOP),$(mode))))
+
+READBACKS = $(foreach level,bank top,$(addprefix views-check-$(level)-,lef supply $(VIEW_MODES) $(VIEW_CORNERS)))
+.PHONY: $(READBACKS)
+
+# With several corners in one session the fast view takes the slow corner's
+# clock to output, which hides hold misses at the top. Outputs of every
+# interface are compared between the slow and fast views of each level.
+TOP_ARC_PORTS   = a_tx_tvalid a_crd_valid a_rx_tready b_tx_tvalid b_crd_valid ring_out_valid
+BANK_ARC_PORTS  = a_push_valid a_rec_valid a_flush_idle b_push_valid b_rec_valid
+clock_to_output = $(PYTHON) scripts/clock_to_output.py --slow $(1) --fast $(2) $(3)
+
+views-check-arcs: views
+	set -o pipefail; $(call clock_to_output,$(TOP_OUT)/gulch_idb_slow.lib,$(TOP_OUT)/gulch_idb_fast.lib,$(TOP_ARC_PORTS)) \
+		| tee $(TOP_OUT)/clock_to_output.txt
+	set -o pipefail; $(call clock_to_output,$(BANK_OUT)/crossing_bank_slow.lib,$(BANK_OUT)/crossing_bank_fast.lib,$(BANK_ARC_PORTS)) \
+		| tee $(BANK_OUT)/clock_to_output.txt
+
+views-check: $(READBACKS) views-check-arcs
+
+# ----------------------------------------------------------------------------
+# Bad inputs: every view check must fail on them
+# ----------------------------------------------------------------------------
+
+VIEW_CASES      = $(VIEWS)/cases
+
+# A bank timing view cut off in its first pin and read at the top, a fast
+# view that carries the slow figures, and the source constraints, which read
+# the sign-off helper
+views-check-bad: views
+	mkdir -p $(VIEW_CASES)/truncated
+	cp tests/cases/views_truncated_liberty/crossing_bank_slow.lib $(BANK_OUT)/crossing_bank.lef $(VIEW_CASES)/truncated/
+	! $(call readback,top,$(VIEW_CASES)/readback_truncated.log,readback_netlist.tcl \
+		BANK_VIEW_DIR=$(VIEW_CASES)/truncated VIEW_CORNER=slow VIEW_FILE=$(TOP_OUT)/gulch_idb.v,\
+		'VIEW NETLIST gulch_idb')
+	grep -q '^\[ERROR .*truncated/crossing_bank_slow.lib line' $(VIEW_CASES)/readback_truncated.log
+	! grep -q '^VIEW NETLIST' $(VIEW_CASES)/readback_truncated.log
+	! $(call clock_to_output,$(BANK_OUT)/crossing_bank_slow.lib,$(BANK_OUT)/crossing_bank_slow.lib,$(BANK_ARC_PORTS)) \
+		> $(VIEW_CASES)/clock_to_output_equal.txt
+	grep -q '^CLOCK TO OUTPUT FAIL  a_push_valid: fast view not below slow view' $(VIEW_CASES)/clock_to_output_equal.txt
+	grep -qE '$(MACHINE_READS)' constraints/gulch_idb.func.sdc
+	@echo "VIEW BAD CASES FAIL AS EXPECTED  truncated bank Liberty, fast view with slow figures, SDC that sources"
