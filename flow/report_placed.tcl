@@ -42,7 +42,7 @@ report_design_area >> $::env(REPORT_FILE)
 
 # Scan chains and the scan enable tree
 source $::env(GULCH_FLOW_DIR)/scan.tcl
-set faults [check_scan_chains $::env(SCAN_CHAINS)]
+set faults [check_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_RESET_PINS) $::env(SCAN_KNOWN_INPUTS) $::env(SCAN_FEEDS)]
 set fanout [report_scan_enable]
 if { $faults > 0 } {
   utl::error FLW 941 "placed scan chains have $faults faults"

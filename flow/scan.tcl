@@ -6,6 +6,16 @@
 # Clock domains
 # ----------------------------------------------------------------------------
 
+# Driving pin of a net, or NULL
+proc scan_net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
 # Name of the clock port behind a clock pin, through buffers, inverters and
 # clock gates. Empty where the trace ends elsewhere.
 proc scan_clock_root { iterm } {
@@ -16,13 +26,7 @@ proc scan_clock_root { iterm } {
         return [$bterm getName]
       }
     }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver $candidate
-        break
-      }
-    }
+    set driver [scan_net_driver $net]
     if { $driver == "NULL" } {
       return ""
     }
@@ -41,6 +45,28 @@ proc scan_clock_root { iterm } {
     set net [$next getNet]
   }
   return ""
+}
+
+# A clock pin behind a clock gate, whose register may never load before the
+# gate first opens
+proc scan_is_gated { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    set driver [scan_net_driver $net]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    if { [[$inst getMaster] findMTerm GCLK] != "NULL" } {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
 }
 
 proc scan_is_register { inst } {
@@ -136,6 +162,139 @@ proc scan_is_port_register { inst } {
 
 proc scan_allowed_end { inst } {
   return [expr { ![scan_is_first_sync_stage $inst] && ![scan_is_port_register $inst] }]
+}
+
+# ----------------------------------------------------------------------------
+# Registers known after reset
+# ----------------------------------------------------------------------------
+
+# The last flop of a chain drives scan_out in functional mode too, so it must
+# hold a known value once reset has acted. With the level's reset pins held
+# at their active value, a scan flop whose D is then constant is set by the
+# reset. Returns the names of those flops.
+proc scan_reset_set { reset_pins } {
+  set block [ord::get_db_block]
+  foreach {pin value} $reset_pins {
+    set_case_analysis $value [get_pins $pin]
+  }
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] findMTerm SI] == "NULL" } {
+      continue
+    }
+    set d [sta::find_pin "[$inst getName]/D"]
+    if { $d != "NULL" && [sta::pin_sim_logic_value $d] in { 0 1 } } {
+      dict set names [$inst getName] 1
+    }
+  }
+  foreach {pin value} $reset_pins {
+    unset_case_analysis [get_pins $pin]
+  }
+  utl::info FLW 910 "[dict size $names] scan flops are set by reset"
+  return $names
+}
+
+# Registers in the D cone of a flop. A macro output, an input outside the
+# known ones or a cone past 400 nets gives the source <unknown>.
+proc scan_cone_sources { inst known_inputs } {
+  set sources {}
+  set nets [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if { $net == "NULL" || [dict exists $seen [$net getId]] } {
+      continue
+    }
+    dict set seen [$net getId] 1
+    if { [dict size $seen] > 400 } {
+      return <unknown>
+    }
+    foreach bterm [$net getBTerms] {
+      set known 0
+      foreach pattern $known_inputs {
+        if { [string match $pattern [$bterm getName]] } {
+          set known 1
+        }
+      }
+      if { !$known } {
+        return <unknown>
+      }
+    }
+    foreach driver [$net getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set source [$driver getInst]
+      if { [[$source getMaster] isBlock] } {
+        return <unknown>
+      }
+      if { [scan_is_register $source] } {
+        lappend sources [$source getName]
+        continue
+      }
+      foreach input [$source getITerms] {
+        if { [$input isInputSignal] } {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $sources]
+}
+
+# A flop is known after reset when reset sets it or it loads known values,
+# and every register in its D cone is known too. Flops with an asynchronous
+# reset pin are known; flops behind a clock gate are not, since they keep
+# their start value until the gate opens. Memory outputs and long cones are
+# unknown. Flops set by
+# reset start known and drop out, the others join, until nothing changes.
+proc scan_known_set { reset_pins known_inputs } {
+  set block [ord::get_db_block]
+  set reset_set [scan_reset_set $reset_pins]
+  set known [dict create]
+  set cones [dict create]
+  foreach inst [$block getInsts] {
+    if { ![scan_is_register $inst] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set name [$inst getName]
+    if { [[$inst getMaster] findMTerm RESETN] != "NULL" } {
+      dict set known $name 1
+      continue
+    }
+    if { [[$inst getMaster] findMTerm SI] == "NULL" || [scan_is_gated [$inst findITerm CLK]] } {
+      continue
+    }
+    dict set cones $name [scan_cone_sources $inst $known_inputs]
+    if { [dict exists $reset_set $name] } {
+      dict set known $name 1
+    }
+  }
+  for { set round 0 } { $round < 64 } { incr round } {
+    set changed 0
+    dict for {name sources} $cones {
+      set ok 1
+      foreach source $sources {
+        if { ![dict exists $known $source] } {
+          set ok 0
+          break
+        }
+      }
+      if { $ok && ![dict exists $known $name] } {
+        dict set known $name 1
+        set changed 1
+      } elseif { !$ok && [dict exists $known $name] } {
+        dict unset known $name
+        set changed 1
+      }
+    }
+    if { !$changed } {
+      break
+    }
+  }
+  utl::info FLW 911 "[dict size $known] registers are known after reset ($round rounds)"
+  return $known
 }
 
 # ----------------------------------------------------------------------------
@@ -250,8 +409,9 @@ proc scan_drive_port_output { block port_name source_net x y } {
 
 # Chains run through each clock's scan flops in bands across the block,
 # serpentine from the west edge, where the scan ports are.
-proc stitch_scan_chains { chains band_um } {
+proc stitch_scan_chains { chains band_um reset_pins known_inputs {feeds {}} {block_length 0} } {
   set block [ord::get_db_block]
+  set known [scan_known_set $reset_pins $known_inputs]
   set dbu [$block getDbUnitsPerMicron]
   set band [expr { int($band_um * $dbu) }]
 
@@ -293,22 +453,11 @@ proc stitch_scan_chains { chains band_um } {
 
     # A chain must neither start nor end on a first synchronizer stage, whose
     # output would reach the scan port unsynchronized, nor on a port register,
-    # whose port path the scan buffers would load. The nearest other flop
-    # takes each end.
-    set first -1
-    for { set i 0 } { $i < [llength $chain] } { incr i } {
-      if { [scan_allowed_end [lindex $chain $i]] } {
-        set first $i
-        break
-      }
-    }
-    if { $first < 0 || [llength $chain] < 2 } {
-      utl::error FLW 908 "chain $index has no flop that may start or end it"
-    }
-    set head [lindex $chain $first]
-    set chain [linsert [lreplace $chain $first $first] 0 $head]
+    # whose port path the scan buffers would load. Its end must be known after
+    # reset. The nearest other flop takes each end.
     for { set i [expr { [llength $chain] - 1 }] } { $i > 0 } { incr i -1 } {
-      if { [scan_allowed_end [lindex $chain $i]] } {
+      set candidate [lindex $chain $i]
+      if { [scan_allowed_end $candidate] && [dict exists $known [$candidate getName]] } {
         break
       }
     }
@@ -318,24 +467,70 @@ proc stitch_scan_chains { chains band_um } {
     set tail [lindex $chain $i]
     set chain [concat [lreplace $chain $i $i] [list $tail]]
 
-    set net [scan_connect_port_input $block "scan_in\[$index\]"]
-    foreach inst $chain {
-      set si [$inst findITerm SI]
-      if { [$si getNet] != "NULL" } {
-        $si disconnect
+    # Balance with the blocks: the first flops of the order run in segments
+    # ahead of each block's chain of this clock, and the rest make the
+    # level's own chain, so that every chain of the clock has about the same
+    # length.
+    set segments {}
+    if { [dict exists $feeds $clock] } {
+      set count [expr { [llength [dict get $feeds $clock]] / 3 }]
+      set share [expr { ([llength $chain] + $count * $block_length) / ($count + 1) - $block_length }]
+      if { $share < 2 } {
+        utl::error FLW 912 "chain $index: too few flops to balance with the blocks"
       }
-      $si connect $net
-      set qn [$inst findITerm QN]
-      set net [$qn getNet]
-      if { $net == "NULL" } {
-        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-        $qn connect $net
+      for { set i 0 } { $i < $count } { incr i } {
+        lappend segments [lrange $chain [expr { $i * $share }] [expr { ($i + 1) * $share - 1 }]]
       }
+      set chain [lrange $chain [expr { $count * $share }] end]
     }
+    set chain [scan_allowed_head $chain $index]
+
+    set net [scan_link $block [scan_connect_port_input $block "scan_in\[$index\]"] $chain]
     lassign [[lindex $chain end] getLocation] x y
     scan_drive_port_output $block "scan_out\[$index\]" $net $x $y
     utl::info FLW 909 "chain $index ($clock): [llength $chain] flops"
+
+    # Segments: from the port of the block's chain to the block's scan input
+    if { [llength $segments] > 0 } {
+      foreach {port instance pin} [dict get $feeds $clock] segment $segments {
+        set target [[$block findInst $instance] findITerm "scan_in\[$pin\]"]
+        $target disconnect
+        set segment [scan_allowed_head $segment $port]
+        set net [scan_link $block [scan_connect_port_input $block "scan_in\[$port\]"] $segment]
+        $target connect $net
+        utl::info FLW 914 "chain $port ($clock): [llength $segment] flops ahead of $instance"
+      }
+    }
   }
+}
+
+# The nearest flop that may start a chain moves to its head
+proc scan_allowed_head { chain index } {
+  for { set i 0 } { $i < [llength $chain] } { incr i } {
+    if { [scan_allowed_end [lindex $chain $i]] } {
+      set head [lindex $chain $i]
+      return [linsert [lreplace $chain $i $i] 0 $head]
+    }
+  }
+  utl::error FLW 908 "chain $index has no flop that may start it"
+}
+
+# Scan inputs along a chain from a net; returns the last flop's output net
+proc scan_link { block net chain } {
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    if { [$si getNet] != "NULL" } {
+      $si disconnect
+    }
+    $si connect $net
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if { $net == "NULL" } {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      $qn connect $net
+    }
+  }
+  return $net
 }
 
 # ----------------------------------------------------------------------------
@@ -365,9 +560,11 @@ proc scan_is_repeater { inst } {
   return [expr { $inputs == 1 && $outputs == 1 }]
 }
 
-# Scan inputs and scan output ports that a net reaches through repeaters
+# Scan inputs, block scan inputs and scan output ports that a net reaches
+# through repeaters
 proc scan_next_stage { net } {
   set inputs {}
+  set blocks {}
   set ports {}
   set queue [list $net]
   set seen [dict create]
@@ -390,6 +587,8 @@ proc scan_next_stage { net } {
       set inst [$iterm getInst]
       if { [[$iterm getMTerm] getName] == "SI" } {
         lappend inputs $inst
+      } elseif { [[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]] } {
+        lappend blocks $iterm
       } elseif { [scan_is_repeater $inst] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
@@ -399,13 +598,14 @@ proc scan_next_stage { net } {
       }
     }
   }
-  return [list $inputs $ports]
+  return [list $inputs $blocks $ports]
 }
 
 # Every scan flop on exactly one chain, from scan_in to scan_out of its
 # index, with allowed ends. Returns the number of faults.
-proc check_scan_chains { chains } {
+proc check_scan_chains { chains reset_pins known_inputs {feeds {}} } {
   set block [ord::get_db_block]
+  set known [scan_known_set $reset_pins $known_inputs]
   set members [dict create]
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] findMTerm SI] != "NULL" } {
@@ -414,7 +614,17 @@ proc check_scan_chains { chains } {
   }
   set faults 0
   set placed 0
+  set traced {}
   dict for {clock index} $chains {
+    lappend traced $clock $index
+  }
+  dict for {clock list} $feeds {
+    foreach {port instance pin} $list {
+      lappend traced $clock $port
+    }
+  }
+  foreach {clock index} $traced {
+    set passed {}
     set bterm [$block findBTerm "scan_in\[$index\]"]
     if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
       utl::warn FLW 930 "chain $index: scan_in\[$index\] drives nothing"
@@ -424,7 +634,18 @@ proc check_scan_chains { chains } {
     set net [$bterm getNet]
     set chain {}
     while 1 {
-      lassign [scan_next_stage $net] inputs ports
+      lassign [scan_next_stage $net] inputs blocks ports
+      if { [llength $inputs] == 0 && [llength $blocks] == 1 } {
+        set iterm [lindex $blocks 0]
+        set inst [$iterm getInst]
+        set output [string map {scan_in scan_out} [[$iterm getMTerm] getName]]
+        lappend passed [$inst getName]
+        set net [[$inst findITerm $output] getNet]
+        if { $net == "NULL" } {
+          break
+        }
+        continue
+      }
       if { [llength $inputs] == 0 } {
         break
       }
@@ -455,13 +676,36 @@ proc check_scan_chains { chains } {
       utl::warn FLW 934 "chain $index ends after [llength $chain] flops, not at scan_out\[$index\]"
       incr faults
     }
-    foreach {end inst} [list first [lindex $chain 0] last [lindex $chain end]] {
+    # A block's own chain ends a chain that passes it
+    set ends [list first [lindex $chain 0]]
+    if { $passed == {} } {
+      lappend ends last [lindex $chain end]
+    }
+    foreach {end inst} $ends {
       if { $inst != "" && ![scan_allowed_end $inst] } {
         utl::warn FLW 935 "chain $index: $end flop [$inst getName] is a synchronizer's first stage or a port register"
         incr faults
       }
     }
-    utl::info FLW 936 "chain $index ($clock): [llength $chain] flops"
+    set last [lindex $chain end]
+    if { $passed == {} && $last != "" && ![dict exists $known [$last getName]] } {
+      utl::warn FLW 941 "chain $index ends on [$last getName], which reset does not set"
+      incr faults
+    }
+    if { [dict exists $chains $clock] && [dict get $chains $clock] == $index } {
+      set expected {}
+    } else {
+      foreach {port instance pin} [dict get $feeds $clock] {
+        if { $port == $index } {
+          set expected $instance
+        }
+      }
+    }
+    if { $passed != $expected } {
+      utl::warn FLW 942 "chain $index passes blocks {$passed}, not {$expected}"
+      incr faults
+    }
+    utl::info FLW 936 "chain $index ($clock): [llength $chain] flops[expr { $passed == {} ? {} : " ahead of $passed" }]"
     incr placed [llength $chain]
   }
   dict for {name root} $members {

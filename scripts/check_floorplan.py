@@ -32,6 +32,10 @@ TARGETS = {
         "top_signal_layer": "M7",
         "supply_layer": "M9",
         "chains": {"clk_a": 8, "clk_b": 9, "clk_cfg": 10},
+        "segments": [("clk_a", 0, "u_bank0", "scan_in[0]"), ("clk_a", 2, "u_bank1", "scan_in[0]"),
+                     ("clk_a", 4, "u_bank2", "scan_in[0]"), ("clk_a", 6, "u_bank3", "scan_in[0]"),
+                     ("clk_b", 1, "u_bank0", "scan_in[1]"), ("clk_b", 3, "u_bank1", "scan_in[1]"),
+                     ("clk_b", 5, "u_bank2", "scan_in[1]"), ("clk_b", 7, "u_bank3", "scan_in[1]")],
     },
 }
 
@@ -397,14 +401,16 @@ def check_chains(design, masters, targets, failures, pin_nets):
     flops = {name for name, (master, _, _, _) in design["components"].items()
              if master and masters.get(master, {}).get("pins", {}).get("SI")}
     seen = set()
-    for clock, index in targets["chains"].items():
+    traced = [(clock, index, "PIN", f"scan_out[{index}]") for clock, index in targets["chains"].items()]
+    traced += targets.get("segments", [])
+    for clock, index, end_inst, end_pin in traced:
         net = pin_nets.get(("PIN", f"scan_in[{index}]"))
         chain = []
         ends_on_port = False
         while True:
             loads = net_sinks(design, masters, pin_nets, net)
             scan_loads = [inst for inst, pin in loads if pin == "SI" and inst in flops]
-            if any(inst == "PIN" and pin == f"scan_out[{index}]" for inst, pin in loads):
+            if (end_inst, end_pin) in loads:
                 ends_on_port = True
             if len(scan_loads) != 1:
                 if len(scan_loads) > 1:
@@ -421,16 +427,19 @@ def check_chains(design, masters, targets, failures, pin_nets):
             failures.add("chains", f"chain {index} ({clock}) is not stitched")
             continue
         if not ends_on_port:
-            failures.add("chains", f"chain {index} does not end on scan_out[{index}]")
+            end = end_pin if end_inst == "PIN" else f"{end_inst}/{end_pin}"
+            failures.add("chains", f"chain {index} does not end on {end}")
         clocks = {clock_root(design, masters, pin_nets, flop, "CLK") for flop in chain}
         if clocks != {clock}:
             failures.add("chains", f"chain {index} crosses clocks {sorted(c or '?' for c in clocks)}")
         last = chain[-1]
-        for end, flop in (("starts", chain[0]), ("ends", last)):
+        ends = [("starts", chain[0])] + ([("ends", last)] if end_inst == "PIN" else [])
+        for end, flop in ends:
             fault = end_fault(design, masters, pin_nets, flop, clock)
             if fault:
                 failures.add("chains", f"chain {index} {end} on {flop}, which {fault}")
-        print(f"chain {index} ({clock}): {len(chain)} flops, last {last}")
+        ahead = "" if end_inst == "PIN" else f" ahead of {end_inst}"
+        print(f"chain {index} ({clock}): {len(chain)} flops{ahead}, last {last}")
     missing = flops - seen
     if missing:
         failures.add("chains", f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}")

@@ -21,7 +21,7 @@ import netlist_graph  # noqa: E402
 CLOCK_PORTS = {"clk_a", "clk_b", "clk_cfg"}
 RESET_PORTS = {"rst_a_n", "rst_b_n", "rst_cfg_n", "a_rst_n", "b_rst_n"}
 BENCH_PORTS = {"scan_en", "scan_mode", "scan_in", "scan_out"}
-REPEATER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_(R|L|SL)$")
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINVDC)\w*_ASAP7_75t_(R|L|SL)$")
 TIMEOUT_S = 900
 
 
@@ -104,7 +104,7 @@ class Tracer:
                     (output,) = self.outputs[cell]
                     driven = pins.get(output, [])
                     if driven:
-                        queue.append((find(driven[0]), parity ^ cell.startswith("INV")))
+                        queue.append((find(driven[0]), parity ^ cell.startswith(("INV", "CKINVDC"))))
         return stages
 
     def trace(self, module_name, index):

@@ -3,7 +3,7 @@
 # xcheck.sh  Unknown control outputs after reset, RTL or netlist
 # ============================================================================
 # Usage: xcheck.sh --sim RUNNER --work DIR (--rtl | --netlist FILE --cells FILE)
-#                  [--replace ORIGINAL=COPY] [--seed N]
+#                  [--block FILE] [--replace ORIGINAL=COPY] [--seed N]
 # RUNNER is called as: RUNNER FILE_LIST TOP SEED LOG
 
 set -euo pipefail
@@ -11,6 +11,7 @@ set -euo pipefail
 sim=""
 work=""
 netlist=""
+block=""
 cells=""
 seed=1
 replace=()
@@ -22,6 +23,7 @@ while [ $# -gt 0 ]; do
     --rtl)     level=rtl; shift ;;
     --netlist) level=netlist; netlist=$2; shift 2 ;;
     --cells)   cells=$2; shift 2 ;;
+    --block)   block=$2; shift 2 ;;
     --replace) replace+=("$2"); shift 2 ;;
     --seed)    seed=$2; shift 2 ;;
     *) echo "XCHECK FAIL  unknown argument $1"; exit 1 ;;
@@ -39,7 +41,8 @@ mkdir -p "$work"
 
 # Source list
 # The top's netlist holds the banks as black boxes, so their RTL and the
-# shared modules come from the design's own list.
+# shared modules come from the design's own list, unless --block gives the
+# bank's own netlist.
 design_files=$(python3 -c 'import json; print("\n".join(json.load(open("designs/gulch_idb.json"))["files"]))') \
   || fail "cannot read designs/gulch_idb.json"
 list=$work/files.f
@@ -50,7 +53,13 @@ else
   [ -f "$netlist" ] || fail "missing netlist $netlist"
   [ -f "$cells" ] || fail "missing cell models $cells"
   printf '%s\n' "$cells" "$netlist" >> "$list"
-  printf '%s\n' $design_files | grep -E '^rtl/(common|bank)/' >> "$list"
+  if [ -n "$block" ]; then
+    [ -f "$block" ] || fail "missing bank netlist $block"
+    printf '%s\n' "$block" >> "$list"
+    printf '%s\n' $design_files | grep -E '^rtl/common/' >> "$list"
+  else
+    printf '%s\n' $design_files | grep -E '^rtl/(common|bank)/' >> "$list"
+  fi
 fi
 printf '%s\n' macros/fakeram7_2048x39.v macros/sram_2clk_128x64.v tests/xcheck/xcheck_tb.sv >> "$list"
 

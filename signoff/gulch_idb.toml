@@ -124,17 +124,11 @@ scheme = "qualified"
 from   = ["u_time.b_error*", "u_time.snap_error*"]
 reason = "snapshot error flags, held with their acknowledge and read only after the synchronized acknowledge that follows their capture"
 
-[[crossing]]
-scheme = "other"
-from   = ["scan_in*"]
-to     = ["u_bank*.scan_in*"]
-reason = "scan data into the banks' chains; in the functional mode scan_en keeps every scan flop on its functional input, and the shift mode times the chains at 100 MHz"
-
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"

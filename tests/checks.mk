@@ -12,7 +12,7 @@ CHECKS         := $(BUILD)/checks
 CHECK_CELLS    := $(CHECKS)/cells/asap7_cells.v
 
 .PHONY: scan-check scan-check-bank scan-check-top scan-check-placed
-.PHONY: x-check x-check-rtl x-check-netlist flat-timing flat-timing-placed
+.PHONY: x-check x-check-rtl x-check-netlist x-check-final flat-timing flat-timing-placed
 .PHONY: checks-bad scan-check-bad x-check-bad flat-timing-bad
 
 $(CHECK_CELLS): scripts/sim_cells.py
@@ -80,7 +80,7 @@ scan-check-placed: $(CHECKS)/netlist/crossing_bank.placed.v $(CHECKS)/netlist/gu
 
 XCHECK_NETLIST  ?= $(BUILD)/synth/gulch_idb/synth.v
 
-x-check: x-check-rtl x-check-netlist
+x-check: x-check-rtl x-check-netlist x-check-final
 
 x-check-rtl:
 	scripts/xcheck.sh --sim $(XCHECK_SIM) --work $(CHECKS)/xcheck/rtl --rtl
@@ -88,6 +88,12 @@ x-check-rtl:
 x-check-netlist: $(CHECK_CELLS)
 	scripts/xcheck.sh --sim $(XCHECK_SIM) --work $(CHECKS)/xcheck/netlist \
 		--netlist $(XCHECK_NETLIST) --cells $(CHECK_CELLS)
+
+# Final netlists of both levels, scan outputs included
+x-check-final: $(CHECK_CELLS) $(CHECKS)/netlist/gulch_idb.final.v $(CHECKS)/netlist/crossing_bank.final.v
+	scripts/xcheck.sh --sim $(XCHECK_SIM) --work $(CHECKS)/xcheck/final \
+		--netlist $(CHECKS)/netlist/gulch_idb.final.v --block $(CHECKS)/netlist/crossing_bank.final.v \
+		--cells $(CHECK_CELLS)
 
 # ----------------------------------------------------------------------------
 # Flat timing

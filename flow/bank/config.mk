@@ -91,6 +91,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GULCH_FLOW_DIR)/bank/place.tcl
 # Scan chains, one per clock (clock port, chain index)
 export SCAN_CHAINS          = clk_a 0 clk_b 1
 export SCAN_OUT_BUFFER      = BUFx2_ASAP7_75t_R
+# Reset pins and their active values: a chain ends on a flop that reset sets
+export SCAN_RESET_PINS      = {a_reset_n*/QN} 1 {b_reset_n*/QN} 1
+# Inputs known after reset: the bank's data and control inputs come from
+# top logic that may still be unknown
+export SCAN_KNOWN_INPUTS    = a_rst_n b_rst_n
+# No blocks inside the bank
+export SCAN_FEEDS           =
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -95,6 +95,16 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GULCH_FLOW_DIR)/top/place.tcl
 # Scan chains of the top's own flops (clock port, chain index)
 export SCAN_CHAINS          = clk_a 8 clk_b 9 clk_cfg 10
 export SCAN_OUT_BUFFER      = BUFx2_ASAP7_75t_R
+# Reset pins and their active values: a chain ends on a flop that reset sets
+export SCAN_RESET_PINS      = {*bypass.u_select/Y} 0
+# Inputs known after reset: every port, which the chip drives
+export SCAN_KNOWN_INPUTS    = *
+# Top segments ahead of the banks' chains (port, bank, bank chain), so that
+# the five chains of clk_a and of clk_b are about equal. A bank chain holds
+# 2,452 flops (run r08).
+export SCAN_FEEDS           = clk_a {0 u_bank0 0 2 u_bank1 0 4 u_bank2 0 6 u_bank3 0} \
+                              clk_b {1 u_bank0 1 3 u_bank1 1 5 u_bank2 1 7 u_bank3 1}
+export SCAN_BLOCK_LENGTH    = 2452
 
 # ----------------------------------------------------------------------------
 # Clock tree
