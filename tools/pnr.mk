@@ -10,3 +10,8 @@ PNR_SHELL       := $(PNR_EXE) -exit -no_splash
 # The stock flow runs every stage in the router. Its databases are read only by
 # the router, so pictures and other tools take the DEF written after each stage.
 PNR_FLOW_VARS   := OPENROAD_EXE=$(PNR_EXE) PNR_CTS_TCL=$(CURDIR)/tools/pnr_cts.tcl
+
+
+# Settings that the router keeps in the design database, set once after the
+# floorplan (see pnr_setup.tcl)
+PNR_FLOW_VARS   += PNR_SETUP_TCL=$(CURDIR)/tools/pnr_setup.tcl
