@@ -80,7 +80,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 BANK_RESULTS    = $(call flow_results,bank,crossing_bank)
 BANK_NETLIST   ?= $(BUILD)/synth/crossing_bank/synth.v
 BANK_SDC       ?= constraints/crossing_bank.func.sdc
-BANK_HOOKS      = $(wildcard flow/bank/*.tcl flow/bank/config.mk) flow/scan.tcl flow/dont_use.tcl
+BANK_HOOKS      = $(wildcard flow/bank/*.tcl flow/bank/config.mk) flow/scan.tcl flow/dont_use.tcl tools/pnr_setup.tcl
 
 $(FLOW_BUILD)/bank/2_floorplan.def: $(call content,$(BANK_NETLIST) $(BANK_SDC) $(BANK_HOOKS) $(DONT_USE_FILE))
 	mkdir -p $(BANK_RESULTS)
@@ -90,12 +90,12 @@ $(FLOW_BUILD)/bank/2_floorplan.def: $(call content,$(BANK_NETLIST) $(BANK_SDC) $
 		do-1_synth do-floorplan
 	$(call flow_def,bank,crossing_bank/base/2_floorplan.odb,2_floorplan.def)
 
-$(FLOW_BUILD)/bank/3_3_place_gp.def: $(call content,$(FLOW_BUILD)/bank/2_floorplan.def)
+$(FLOW_BUILD)/bank/3_3_place_gp.def: $(call content,$(FLOW_BUILD)/bank/2_floorplan.def $(BANK_HOOKS))
 	$(call flow_make,bank) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call flow_def,bank,crossing_bank/base/3_1_place_gp_skip_io.odb,3_1_place_gp_skip_io.def)
 	$(call flow_def,bank,crossing_bank/base/3_3_place_gp.odb,3_3_place_gp.def)
 
-$(FLOW_BUILD)/bank/placed.def: $(call content,$(FLOW_BUILD)/bank/3_3_place_gp.def)
+$(FLOW_BUILD)/bank/placed.def: $(call content,$(FLOW_BUILD)/bank/3_3_place_gp.def $(BANK_HOOKS))
 	$(call flow_make,bank) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_def,bank,crossing_bank/base/3_4_place_resized.odb,3_4_place_resized.def)
 	$(call flow_def,bank,crossing_bank/base/3_place.odb,placed.def)
@@ -114,26 +114,26 @@ flow-bank-report: $(FLOW_BUILD)/bank/placed.def
 ROUTE_THREADS  ?= 8
 ROUTE_HOOKS     = flow/cts_pre.tcl flow/cts_post.tcl tools/pnr_cts.tcl
 
-$(FLOW_BUILD)/bank/cts.def: $(call content,$(FLOW_BUILD)/bank/placed.def $(ROUTE_HOOKS))
+$(FLOW_BUILD)/bank/cts.def: $(call content,$(FLOW_BUILD)/bank/placed.def $(ROUTE_HOOKS) $(BANK_HOOKS))
 	$(call flow_make,bank) do-4_1_cts do-4_cts
 	$(call flow_def,bank,crossing_bank/base/4_cts.odb,cts.def)
 
-$(FLOW_BUILD)/bank/grt.def: $(call content,$(FLOW_BUILD)/bank/cts.def)
+$(FLOW_BUILD)/bank/grt.def: $(call content,$(FLOW_BUILD)/bank/cts.def $(BANK_HOOKS))
 	$(call flow_make,bank) do-5_1_grt
 	$(call flow_def,bank,crossing_bank/base/5_1_grt.odb,grt.def)
 
-$(FLOW_BUILD)/bank/route.def: $(call content,$(FLOW_BUILD)/bank/grt.def)
+$(FLOW_BUILD)/bank/route.def: $(call content,$(FLOW_BUILD)/bank/grt.def $(BANK_HOOKS))
 	$(call flow_make,bank) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell
 	$(call flow_def,bank,crossing_bank/base/5_3_fillcell.odb,route.def)
 
 # The ECO stage always runs; with nothing left to mend it passes the routed
 # database on unchanged.
-$(FLOW_BUILD)/bank/eco.def: $(call content,$(FLOW_BUILD)/bank/route.def flow/bank/eco.tcl flow/eco.tcl)
+$(FLOW_BUILD)/bank/eco.def: $(call content,$(FLOW_BUILD)/bank/route.def flow/bank/eco.tcl flow/eco.tcl $(BANK_HOOKS))
 	$(call flow_make,bank) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/bank/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
 	$(call flow_def,bank,crossing_bank/base/5_route.odb,eco.def)
 
-$(FLOW_BUILD)/bank/final.def: $(call content,$(FLOW_BUILD)/bank/eco.def)
+$(FLOW_BUILD)/bank/final.def: $(call content,$(FLOW_BUILD)/bank/eco.def $(BANK_HOOKS))
 	$(call flow_make,bank) NUM_CORES=$(ROUTE_THREADS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(BANK_RESULTS)/6_final.def $@
 
@@ -179,7 +179,7 @@ bank-views: $(FLOW_BUILD)/bank/crossing_bank.lef $(BANK_VIEWS)
 TOP_RESULTS     = $(call flow_results,top,gulch_idb)
 TOP_NETLIST    ?= $(BUILD)/synth/gulch_idb/synth.v
 TOP_SDC        ?= constraints/gulch_idb.func.sdc
-TOP_HOOKS       = $(wildcard flow/top/*.tcl flow/top/config.mk) flow/scan.tcl flow/dont_use.tcl
+TOP_HOOKS       = $(wildcard flow/top/*.tcl flow/top/config.mk) flow/scan.tcl flow/dont_use.tcl tools/pnr_setup.tcl
 
 # Run-time copy of the table's abstract
 # The kit's abstract draws its M4 obstruction flush with the 24 nm pins on
@@ -207,32 +207,32 @@ $(FLOW_BUILD)/top/2_floorplan.def: $(call content,$(TOP_NETLIST) $(TOP_SDC) $(TO
 		do-1_synth do-floorplan
 	$(call flow_def,top,gulch_idb/base/2_floorplan.odb,2_floorplan.def)
 
-$(FLOW_BUILD)/top/3_3_place_gp.def: $(call content,$(FLOW_BUILD)/top/2_floorplan.def)
+$(FLOW_BUILD)/top/3_3_place_gp.def: $(call content,$(FLOW_BUILD)/top/2_floorplan.def $(TOP_HOOKS))
 	$(call flow_make,top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call flow_def,top,gulch_idb/base/3_3_place_gp.odb,3_3_place_gp.def)
 
-$(FLOW_BUILD)/top/placed.def: $(call content,$(FLOW_BUILD)/top/3_3_place_gp.def)
+$(FLOW_BUILD)/top/placed.def: $(call content,$(FLOW_BUILD)/top/3_3_place_gp.def $(TOP_HOOKS))
 	$(call flow_make,top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_def,top,gulch_idb/base/3_place.odb,placed.def)
 
-$(FLOW_BUILD)/top/cts.def: $(call content,$(FLOW_BUILD)/top/placed.def $(ROUTE_HOOKS))
+$(FLOW_BUILD)/top/cts.def: $(call content,$(FLOW_BUILD)/top/placed.def $(ROUTE_HOOKS) $(TOP_HOOKS))
 	$(call flow_make,top) do-4_1_cts do-4_cts
 	$(call flow_def,top,gulch_idb/base/4_cts.odb,cts.def)
 
-$(FLOW_BUILD)/top/grt.def: $(call content,$(FLOW_BUILD)/top/cts.def)
+$(FLOW_BUILD)/top/grt.def: $(call content,$(FLOW_BUILD)/top/cts.def $(TOP_HOOKS))
 	$(call flow_make,top) do-5_1_grt
 	$(call flow_def,top,gulch_idb/base/5_1_grt.odb,grt.def)
 
-$(FLOW_BUILD)/top/route.def: $(call content,$(FLOW_BUILD)/top/grt.def)
+$(FLOW_BUILD)/top/route.def: $(call content,$(FLOW_BUILD)/top/grt.def $(TOP_HOOKS))
 	$(call flow_make,top) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell
 	$(call flow_def,top,gulch_idb/base/5_3_fillcell.odb,route.def)
 
-$(FLOW_BUILD)/top/eco.def: $(call content,$(FLOW_BUILD)/top/route.def flow/top/eco.tcl flow/eco.tcl)
+$(FLOW_BUILD)/top/eco.def: $(call content,$(FLOW_BUILD)/top/route.def flow/top/eco.tcl flow/eco.tcl $(TOP_HOOKS))
 	$(call flow_make,top) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
 	$(call flow_def,top,gulch_idb/base/5_route.odb,eco.def)
 
-$(FLOW_BUILD)/top/final.def: $(call content,$(FLOW_BUILD)/top/eco.def)
+$(FLOW_BUILD)/top/final.def: $(call content,$(FLOW_BUILD)/top/eco.def $(TOP_HOOKS))
 	$(call flow_make,top) NUM_CORES=$(ROUTE_THREADS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(TOP_RESULTS)/6_final.def $@
 

@@ -12,6 +12,11 @@ set core_y1 [$core yMax]
 
 source $::env(GULCH_FLOW_DIR)/scan.tcl
 
+# Router settings that the database keeps
+if { [info exists ::env(PNR_SETUP_TCL)] } {
+  source $::env(PNR_SETUP_TCL)
+}
+
 # ----------------------------------------------------------------------------
 # Buffer macros by direction
 # ----------------------------------------------------------------------------

@@ -123,9 +123,11 @@ export POST_CTS_TCL         = $(GULCH_FLOW_DIR)/cts_post.tcl
 export LEVEL_SDC            = $(TOP_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Repair margins in ps
+# Repair margins in ps. Extraction moved the hold of the repaired ends by at
+# most 2.9 ps from the global-route estimate near the margin (run r08), and
+# the ECO stage mends what extraction leaves below 5 ps.
 export SETUP_SLACK_MARGIN   = 10
-export HOLD_SLACK_MARGIN    = 10
+export HOLD_SLACK_MARGIN    = 5
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

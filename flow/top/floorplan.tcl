@@ -12,6 +12,11 @@ set core_y1 [$core yMax]
 
 source $::env(GULCH_FLOW_DIR)/scan.tcl
 
+# Router settings that the database keeps
+if { [info exists ::env(PNR_SETUP_TCL)] } {
+  source $::env(PNR_SETUP_TCL)
+}
+
 # Shift an instance so a pin lands on the given layer's tracks
 proc snap_to_tracks { block inst pin_name layer_name axis } {
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
