@@ -135,6 +135,9 @@ export HOLD_SLACK_MARGIN    = 5
 
 export SKIP_REPORT_METRICS  = 1
 
+# Layer adjustments of global routing alone (see the hook)
+export PRE_GLOBAL_ROUTE_TCL = $(GULCH_FLOW_DIR)/top/grt.tcl
+
 # Slew and load margins in percent. Extraction reads long nets slower than
 # the global route's estimate.
 export SLEW_MARGIN          = 20
