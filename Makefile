@@ -67,6 +67,7 @@ check-cells: $(BUILD)/lib/approved_cells.txt
 include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
+-include flow/stage_cells.mk
 -include flow/views.mk
 -include model/model.mk
 -include tests/checks.mk
@@ -103,14 +104,17 @@ clean:
 SIGNOFF_JOBS   ?= 4
 LAYOUT_THREADS ?= 8
 
+SIGNOFF_FLAGS  ?= --record
+
 signoff:
 	$(MAKE) lib synth
 	$(MAKE) FLOW_THREADS=$(LAYOUT_THREADS) ROUTE_THREADS=$(LAYOUT_THREADS) \
-		flow-bank-final bank-views flow-top-final cell-use routed-pictures routed-reports
+		flow-bank-final bank-views flow-top-final cell-use routed-pictures routed-reports stage-cells
+	$(MAKE) -j $(SIGNOFF_JOBS) views
 	status=0; \
-	signoff run signoff/crossing_bank.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/bank_full || status=1; \
-	signoff run signoff/gulch_idb.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top_full || status=1; \
-	for check in check-cells flat-timing scan-check x-check checks-bad; do \
+	signoff run signoff/crossing_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bank_full || status=1; \
+	signoff run signoff/gulch_idb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full || status=1; \
+	for check in check-cells views-check flat-timing scan-check x-check checks-bad; do \
 		$(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

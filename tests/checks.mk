@@ -154,7 +154,7 @@ flat-timing-placed-%: $(CHECKS)/netlist/crossing_bank.placed.v $(CHECKS)/netlist
 CASE_BANK_NETLIST ?= $(SCAN_BANK_NETLIST)
 CASES             := $(CHECKS)/cases
 
-checks-bad: scan-check-bad x-check-bad flat-timing-bad
+checks-bad: scan-check-bad x-check-bad flat-timing-bad views-check-bad
 
 # A chain cut in the middle and two scan inputs swapped
 scan-check-bad: $(CASE_BANK_NETLIST) $(CHECK_CELLS)
