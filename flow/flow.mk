@@ -254,7 +254,7 @@ flow-top-report: $(FLOW_BUILD)/top/placed.def
 		REPORT_FILE=$(FLOW_BUILD)/top/placed_timing.rpt > $(FLOW_BUILD)/top/placed_timing.log
 	$(PYTHON_EXE) scripts/layout_png.py --def $(FLOW_BUILD)/top/placed.def \
 		--lef $(FLOW_BUILD)/bank/crossing_bank.lef \
-		--lef $(TABLE_LEF_TOP) --width 1600 --bins 320 \
+		--lef $(TABLE_LEF_TOP) --width 1600 --bins 320 --zoom 240,0,460,111.24 \
 		--out $(FLOW_BUILD)/top/placed.png
 
 flow-clean:
@@ -288,4 +288,31 @@ routed-pictures: $(FLOW_BUILD)/bank/final.def $(FLOW_BUILD)/top/final.def
 		--lef $(BUILD)/lib/sram_2clk_128x64.lef --out $(FLOW_BUILD)/bank/final.png
 	$(PYTHON_EXE) scripts/layout_png.py --def $(FLOW_BUILD)/top/final.def \
 		--lef $(FLOW_BUILD)/bank/crossing_bank.lef --lef $(TABLE_LEF_TOP) \
-		--width 1600 --bins 320 --out $(FLOW_BUILD)/top/final.png
+		--width 1600 --bins 320 --zoom 240,0,460,111.24 --out $(FLOW_BUILD)/top/final.png
+	$(MAKE) --no-print-directory top-congestion
+
+# ----------------------------------------------------------------------------
+# Congestion map of the top's global route
+# ----------------------------------------------------------------------------
+
+.PHONY: top-congestion
+top-congestion: $(FLOW_BUILD)/top/congestion.png
+
+# Gcell usage and guides of the first route (routed again from the clock tree
+# database) and of the route that detailed routing starts from
+$(FLOW_BUILD)/top/gcell_first.txt $(FLOW_BUILD)/top/gcell_final.txt &: $(call content,$(FLOW_BUILD)/top/grt.def flow/gcell_usage.tcl)
+	$(call flow_make,top) run RUN_SCRIPT=$(CURDIR)/flow/gcell_usage.tcl RUN_LOG_NAME_STEM=gcell_first \
+		GCELL_ROUTE=first GCELL_FILE=$(FLOW_BUILD)/top/gcell_first.txt > $(FLOW_BUILD)/top/gcell_first.log
+	$(call flow_make,top) run RUN_SCRIPT=$(CURDIR)/flow/gcell_usage.tcl RUN_LOG_NAME_STEM=gcell_final \
+		GCELL_ROUTE=final GCELL_FILE=$(FLOW_BUILD)/top/gcell_final.txt > $(FLOW_BUILD)/top/gcell_final.log
+
+CONGESTION_INPUTS = $(FLOW_BUILD)/top/gcell_first.txt $(FLOW_BUILD)/top/gcell_final.txt $(FLOW_BUILD)/top/grt.def \
+	$(FLOW_BUILD)/bank/crossing_bank.lef $(TABLE_LEF_TOP) scripts/congestion_png.py scripts/layout_png.py
+
+$(FLOW_BUILD)/top/congestion.png $(FLOW_BUILD)/top/congestion.txt &: $(call content,$(CONGESTION_INPUTS))
+	$(PYTHON_EXE) scripts/congestion_png.py --first $(FLOW_BUILD)/top/gcell_first.txt \
+		--final $(FLOW_BUILD)/top/gcell_final.txt \
+		--stage-report $(FLOW_BUILD)/top/work/reports/asap7/gulch_idb/base/congestion.rpt \
+		--def $(FLOW_BUILD)/top/grt.def --lef $(FLOW_BUILD)/bank/crossing_bank.lef --lef $(TABLE_LEF_TOP) \
+		--mouth u_bank1 --zoom 90,0,470,111.24 \
+		--out $(FLOW_BUILD)/top/congestion.png --list $(FLOW_BUILD)/top/congestion.txt
