@@ -504,12 +504,17 @@ proc stitch_scan_chains { chains band_um reset_pins known_inputs {feeds {}} {blo
   }
 }
 
-# The nearest flop that may start a chain moves to its head
+# The nearest flop that may start a chain moves to its head. A flop behind a
+# clock gate is clocked early against the port's reference register, and the
+# hold buffers on its scan input then take the shift mode's input share, so
+# the head is an ungated flop where the chain has one.
 proc scan_allowed_head { chain index } {
-  for { set i 0 } { $i < [llength $chain] } { incr i } {
-    if { [scan_allowed_end [lindex $chain $i]] } {
-      set head [lindex $chain $i]
-      return [linsert [lreplace $chain $i $i] 0 $head]
+  foreach gated_too { 0 1 } {
+    for { set i 0 } { $i < [llength $chain] } { incr i } {
+      set inst [lindex $chain $i]
+      if { [scan_allowed_end $inst] && ($gated_too || ![scan_is_gated [$inst findITerm CLK]]) } {
+        return [linsert [lreplace $chain $i $i] 0 $inst]
+      }
     }
   }
   utl::error FLW 908 "chain $index has no flop that may start it"
