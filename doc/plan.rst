@@ -427,19 +427,33 @@ clock pins hang on the register tree. clk_cfg has a small tree at the west end.
 Synthesis infers the clock gates, which are ICG cells with test enable on scan_en,
 behind the clock_gate wrapper.
 
-There are eleven scan chains, one per clock domain in each bank and one per domain at
-the top. No chain crosses a domain, so no lockup latch is needed. The chains are
-listed in the following table.
+There are eleven scan chains on scan_in[10:0] and scan_out[10:0]. No chain crosses
+a clock domain, so no lockup latch is needed. The tester's shift time follows the
+longest chain, so the top's clk_a and clk_b flops are shared out over the five chains
+of their clock: a segment of the top's flops runs ahead of each bank's chain of that
+clock, entering the bank through its own scan input, and the rest form the top's own
+chain. The segment length is (F + 4 x 2,452) / 5 - 2,452 for F top flops of the
+clock, which gives 682 flops for clk_a and 680 for clk_b. The following table lists
+the chains.
 
-=======  ==========  =========  ================================
-Chain    Clock       Level      Bank port
-=======  ==========  =========  ================================
-2k       clk_a       bank k     scan_in[0], scan_out[0]
-2k + 1   clk_b       bank k     scan_in[1], scan_out[1]
-8        clk_a       top
-9        clk_b       top
-10       clk_cfg     top
-=======  ==========  =========  ================================
+=======  ==========  ========================================  ===========
+Chain    Clock       Flops in order                            Length
+=======  ==========  ========================================  ===========
+2k       clk_a       top segment, then bank k chain 0          3,134
+2k + 1   clk_b       top segment, then bank k chain 1          3,132
+8        clk_a       top                                       3,134
+9        clk_b       top                                       3,135
+10       clk_cfg     top                                       179
+=======  ==========  ========================================  ===========
+
+The flops are stitched by location after a first global placement, in bands of
+5.4 um from the west edge, where the scan ports are. A chain never starts or ends on
+a synchronizer's first stage or a port register. It starts on a flop outside any
+clock gate where it can, because a gated flop is clocked earlier than the port's
+reference register and the hold buffers on its scan input would take the input's
+200 ps share in shift mode. It ends on a register that is known once reset has acted
+(set by reset, or loading only known values, not behind a clock gate and with no
+memory output in its cone), because scan_out is also seen in functional mode.
 
 9 Cell list
 ===========
