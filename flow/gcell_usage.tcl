@@ -6,12 +6,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # Route source
 # The first route is routed again from the clock tree database with the
-# stage's own arguments, because the stage database holds only the route
+# stage's own arguments and hook, because the stage database holds only the route
 # left after the incremental repairs. Its congestion report matches the
 # stage's own report line for line.
 set stem [file rootname $::env(GCELL_FILE)]
 if { $::env(GCELL_ROUTE) eq "first" } {
   load_design 4_cts.odb 4_cts.sdc
+  if { [info exists ::env(PRE_GLOBAL_ROUTE_TCL)] } {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
   pin_access
   global_route -congestion_report_file ${stem}_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 } elseif { $::env(GCELL_ROUTE) eq "final" } {
