@@ -14,8 +14,8 @@ It routes signals on M1 to M7 and carries power on M8 and M9. Ports and behaviou
 are given in the Gulch-IDB interface specification, and the floorplan in the
 Gulch-IDB implementation plan.
 
-Layout figures below are those of run r08, whose layouts the hand-off views of
-section 10 are built from.
+Layout figures below are those of run r10 (commit 8d853b5), whose layouts the
+hand-off views of section 10 are built from.
 
 2 Pin plan
 ==========
@@ -23,37 +23,37 @@ section 10 are built from.
 Every signal pin lies on the die edge of its interface. The north and south pins are
 on M5 and the west pins on M4, and the bits of each north and south bus are placed in
 order. The following table gives each group of pins with its span along the edge,
-measured from the die's lower left corner in the final DEF of run r08. The LEF view
+measured from the die's lower left corner in the final DEF of run r10. The LEF view
 of section 10 holds the exact shapes.
 
 =============================================  =====  =====  ======================
 Pins                                           Edge   Layer  Span (um)
 =============================================  =====  =====  ======================
-a_rx_tdata                                     north  M5     x 320.17 to 332.36
-a_crd_count, a_crd_valid, a_crd_hopid          north  M5     x 341.58 to 346.48
-a_rx_tkeep, a_rx_tlast                         north  M5     x 348.11 to 352.14
-a_rx_tvalid, a_rx_tready                       north  M5     x 362.60 to 363.28
-a_time                                         north  M5     x 396.97 to 403.02
-clk_a                                          north  M5     x 412.33
-rst_a_n                                        north  M5     x 425.48
-a_tx_tvalid, a_tx_tready, a_tx_tlast           north  M5     x 458.41 to 458.60
-a_tx_tdata, a_tx_tkeep                         north  M5     x 458.70 to 477.71
-b_rx_tdata                                     south  M5     x 326.51 to 338.70
-b_crd_count, b_crd_hopid                       south  M5     x 346.48 to 351.85
-b_rx_tlast, b_rx_tkeep                         south  M5     x 349.26 to 350.80
-b_crd_valid                                    south  M5     x 364.14
-b_rx_tvalid, b_rx_tready                       south  M5     x 375.47 to 376.91
-rst_b_n                                        south  M5     x 380.75
-b_time                                         south  M5     x 397.16 to 403.21
-clk_b                                          south  M5     x 429.80
-b_tx_tdata                                     south  M5     x 439.31 to 451.50
-b_tx_tvalid, b_tx_tready, b_tx_tlast           south  M5     x 468.01 to 478.38
-b_tx_tkeep                                     south  M5     x 491.24 to 492.68
-ring_out_data, ring_out_valid, ring_out_first  west   M4     y 1.93 to 22.86
-rst_cfg_n                                      west   M4     y 18.92
-ring_in_data, ring_in_valid, ring_in_first     west   M4     y 12.97 to 32.94
-clk_cfg                                        west   M4     y 33.90
-scan_in, scan_out, scan_en, scan_mode          west   M4     y 10.96 to 103.31
+a_rx_tdata                                     north  M5     x 323.53 to 335.72
+a_crd_count, a_crd_valid, a_crd_hopid          north  M5     x 335.82 to 337.84
+a_rx_tkeep, a_rx_tlast                         north  M5     x 346.86 to 349.74
+a_rx_tvalid, a_rx_tready                       north  M5     x 355.31 to 355.79
+a_time                                         north  M5     x 388.72 to 394.76
+clk_a                                          north  M5     x 405.61
+rst_a_n                                        north  M5     x 414.16
+a_tx_tvalid, a_tx_tready, a_tx_tlast           north  M5     x 465.71 to 466.86
+a_tx_tdata, a_tx_tkeep                         north  M5     x 451.79 to 472.14
+b_rx_tdata                                     south  M5     x 319.79 to 331.98
+b_crd_count, b_crd_hopid                       south  M5     x 340.14 to 349.93
+b_rx_tlast, b_rx_tkeep                         south  M5     x 346.96 to 348.78
+b_crd_valid                                    south  M5     x 358.09
+b_rx_tvalid, b_rx_tready                       south  M5     x 370.19 to 370.76
+rst_b_n                                        south  M5     x 370.28
+b_time                                         south  M5     x 388.91 to 394.96
+clk_b                                          south  M5     x 422.89
+b_tx_tdata                                     south  M5     x 435.66 to 447.85
+b_tx_tvalid, b_tx_tready, b_tx_tlast           south  M5     x 459.95 to 473.48
+b_tx_tkeep                                     south  M5     x 487.21 to 488.65
+ring_out_data, ring_out_valid, ring_out_first  west   M4     y 2.51 to 23.34
+rst_cfg_n                                      west   M4     y 23.05
+ring_in_data, ring_in_valid, ring_in_first     west   M4     y 20.94 to 32.84
+clk_cfg                                        west   M4     y 32.46
+scan_in, scan_out, scan_en, scan_mode          west   M4     y 6.83 to 86.22
 VDD, VSS                                       top    M9     bump pads (section 5)
 =============================================  =====  =====  ======================
 
@@ -76,14 +76,14 @@ clk_cfg    200 MHz     100 MHz    west   rst_cfg_n, with the ring
 
 Each clock pin drives one tree inside the block. The following table gives the
 insertion delay from each pin to its registers at the slow corner (routed report of
-run r08). The bank registers are counted with the tree inside the bank.
+run r10). The bank registers are counted with the tree inside the bank.
 
 =========  =====================
 Clock      Insertion delay (ps)
 =========  =====================
-clk_a      376 to 492
-clk_b      351 to 439
-clk_cfg    248 to 293
+clk_a      362 to 475
+clk_b      431 to 539
+clk_cfg    288 to 331
 =========  =====================
 
 Each reset is active low and may be asserted asynchronously. It must stay low for at
@@ -160,7 +160,7 @@ The block has one supply pair, VDD and VSS, and no power switch. Its M8 and M9 s
 form a mesh over the whole strip, and M8 and M9 carry no signal. The supply pins are
 bump pads on the M9 straps, at the points where the chip's bumps must connect, since
 sign-off feeds the grid only through them. The following table gives the pads of run
-r08.
+r10.
 
 =====  ====  ===========================  ======================
 Rail   Pads  Columns (x of centre, um)    Rows (y of centre, um)
@@ -176,20 +176,20 @@ Each pad is 16 um long and covers a bundle of two 2 um M9 straps whose centres l
 The static IR drop limit of the block is 3% of the supply per rail, counted from the
 bump pads, and is shared as 2.5% for the top and 0.5% for the bank, because a bank's
 grid hangs from the top's grid at its M6 supply pins and the two drops add. The
-following table gives the drops of run r08 on the workload run's power.
+following table gives the drops of run r10 on the workload run's power.
 
 =====  ==========  ==========  =================
 Rail   Top         Bank        Block, pad to cell
 =====  ==========  ==========  =================
-VDD    1.97%       0.39%       2.36%
-VSS    2.14%       0.39%       2.53%
+VDD    1.96%       0.36%       2.32%
+VSS    2.13%       0.39%       2.52%
 =====  ==========  ==========  =================
 
 The drop ahead of the pads (package, bumps and any chip grid above M9) is not part of
-the block's 3%. Of that 3%, the block leaves 0.47% on VSS and 0.64% on VDD unused,
+the block's 3%. Of that 3%, the block leaves 0.48% on VSS and 0.68% on VDD unused,
 which is the share that the chip may add where it holds every cell within 3% of the
-supply. The block's power at the typical corner is 210.05 mW on the workload run,
-43.09 mW of it in each bank (run r08).
+supply. The block's power at the typical corner is 208.26 mW on the workload run,
+43.00 mW of it in each bank (run r10).
 
 6 Register ring
 ===============
@@ -245,35 +245,35 @@ record appears on its pins.
 9 Scan
 ======
 
-The block has eleven scan chains, one per clock domain in each bank and one per
-domain at the top, on scan_in[10:0] and scan_out[10:0] (Gulch-IDB implementation plan,
-section 8). No chain crosses a clock domain. In shift mode scan_en and scan_mode are
-1, every clock runs at 100 MHz and the internal resets follow the reset pins. In
-functional mode both are held at 0. The scan flops have an inverting output only, so
-a chain can invert its data, and the scan shift check reports the polarity of each
-chain with its length.
+The block has eleven scan chains on scan_in[10:0] and scan_out[10:0] (Gulch-IDB
+implementation plan, section 8). No chain crosses a clock domain. Chains 0 to 7 run
+through a segment of the top's flops and then through one chain of a bank, so every
+chain of clk_a and clk_b has about the same length. In shift mode scan_en and
+scan_mode are 1, every clock runs at 100 MHz and the internal resets follow the reset
+pins. In functional mode both are held at 0, and every scan output then holds a known
+value once reset has acted. The scan flops have an inverting output only, so a chain
+can invert its data.
 
-The following table gives the chains and their lengths in run r08. The lengths
-follow the stitch order and are refreshed from the scan shift check whenever the
-chains are restitched.
+The following table gives the chains, their lengths and polarity as the scan shift
+check of run r10 traced them.
 
-=======  =======  =======  ============================  ==============
-Chain    Clock    Level    Ports                         Flops (r08)
-=======  =======  =======  ============================  ==============
-0        clk_a    bank 0   scan_in[0], scan_out[0]       2,452
-1        clk_b    bank 0   scan_in[1], scan_out[1]       2,452
-2        clk_a    bank 1   scan_in[2], scan_out[2]       2,452
-3        clk_b    bank 1   scan_in[3], scan_out[3]       2,452
-4        clk_a    bank 2   scan_in[4], scan_out[4]       2,452
-5        clk_b    bank 2   scan_in[5], scan_out[5]       2,452
-6        clk_a    bank 3   scan_in[6], scan_out[6]       2,452
-7        clk_b    bank 3   scan_in[7], scan_out[7]       2,452
-8        clk_a    top      scan_in[8], scan_out[8]       5,862
-9        clk_b    top      scan_in[9], scan_out[9]       5,855
-10       clk_cfg  top      scan_in[10], scan_out[10]     179
-=======  =======  =======  ============================  ==============
+=======  =======  ========================  ============================  =======  ========
+Chain    Clock    Flops                     Ports                         Length   Inverts
+=======  =======  ========================  ============================  =======  ========
+0        clk_a    top, then bank 0          scan_in[0], scan_out[0]       3,134    no
+1        clk_b    top, then bank 0          scan_in[1], scan_out[1]       3,132    no
+2        clk_a    top, then bank 1          scan_in[2], scan_out[2]       3,134    no
+3        clk_b    top, then bank 1          scan_in[3], scan_out[3]       3,132    no
+4        clk_a    top, then bank 2          scan_in[4], scan_out[4]       3,134    no
+5        clk_b    top, then bank 2          scan_in[5], scan_out[5]       3,132    no
+6        clk_a    top, then bank 3          scan_in[6], scan_out[6]       3,134    no
+7        clk_b    top, then bank 3          scan_in[7], scan_out[7]       3,132    no
+8        clk_a    top                       scan_in[8], scan_out[8]       3,134    no
+9        clk_b    top                       scan_in[9], scan_out[9]       3,135    yes
+10       clk_cfg  top                       scan_in[10], scan_out[10]     179      yes
+=======  =======  ========================  ============================  =======  ========
 
-The tester's shift time follows the longest chain, 5,862 cycles of 10 ns in run r08.
+The tester's shift time follows the longest chain, 3,135 cycles of 10 ns.
 
 10 Hand-off views
 =================
@@ -322,15 +322,15 @@ inputs: a bank timing view cut off in its first pin, a fast view that carries th
 slow figures, and an SDC that sources a file.
 
 The following table gives the clock-to-output figures of a few outputs of the top's
-views built from the r08 layouts, at the least clock slew and load of each table.
+views built from the r10 layouts, at the least clock slew and load of each table.
 
 ==============  =======  ==================  ==================
 Output          Clock    Slow, early/late    Fast, early/late
 ==============  =======  ==================  ==================
-a_tx_tvalid     clk_a    535.9 / 567.5 ps    310.1 / 321.7 ps
-a_crd_valid     clk_a    542.1 / 565.2 ps    314.0 / 325.4 ps
-b_tx_tvalid     clk_b    515.2 / 550.0 ps    290.0 / 303.1 ps
-ring_out_valid  clk_cfg  669.5 / 693.7 ps    359.0 / 366.8 ps
+a_tx_tvalid     clk_a    561.1 / 592.3 ps    314.7 / 327.8 ps
+a_crd_valid     clk_a    535.1 / 560.9 ps    300.0 / 310.8 ps
+b_tx_tvalid     clk_b    612.4 / 651.8 ps    340.9 / 355.5 ps
+ring_out_valid  clk_cfg  546.1 / 580.4 ps    301.7 / 312.1 ps
 ==============  =======  ==================  ==================
 
 11 What the chip must not assume
@@ -349,13 +349,13 @@ The views stand for the block within the limits below.
   5 mW per fakeram7_2048x39.
 - The timing views model the functional mode. Shift mode is timed from the netlist,
   the SPEF and the shift constraints.
-- The timing views come from the router's timer. On the r08 layout it reads the top's
-  functional setup slack at the slow corner as +26.4 ps where sign-off reads
-  +50.0 ps, and both read hold at the fast corner as +7.5 to +7.6 ps (run r08).
+- The timing views come from the router's timer. On the r10 layout it reads the top's
+  functional setup slack at the slow corner as +37.9 ps where sign-off reads
+  +42.5 ps, and both read hold at the fast corner as +6.6 ps (run r10).
 - The reference pins of the hand-off constraints, the pin order along each edge and
-  the chain lengths belong to the r08 layout and change with a new one. Sign-off
+  the chain lengths belong to the r10 layout and change with a new one. Sign-off
   times one corner at a time and can choose another register near the mean as a
   port's reference.
-- scan_out[9:8] are unknown in functional mode after reset on the routed top netlist
-  of run r08, because the top's clk_a and clk_b chains end on flops without reset.
-  Every functional output is known.
+- Flat timing of the hand-off netlists times the scan link from the top into bank 3
+  at the functional period and misses it by 65.9 ps at the slow corner (run r10).
+  Functional mode never takes a scan input, and shift mode meets it.

@@ -29,6 +29,9 @@ r07     routed              gulch_idb        +97 (est.)             +5.3        
 r08     sign-off            crossing_bank    +8.2         0.000     +3.4      2         0     3,353 logic, 20,407
 r08     sign-off            gulch_idb        +50.0        0.000     +7.5      65        0     9,696 logic, 65,662
 r09     bench, coverage     both                                                              coverage 100% at both levels
+r10     sign-off            crossing_bank    +14.6        0.000     +3.5      0         0     3,360 logic, 20,457
+r10     sign-off            gulch_idb        +42.5        0.000     +6.6      15        0     8,482 logic, 47,562
+r11     release 1.0         both             as r10                                           release bars at both levels
 ======  ==================  ===============  ===========  ========  ========  ========  ====  ===========================
 
 The records below give cause, fix and figures for each run.
@@ -44,3 +47,5 @@ The records below give cause, fix and figures for each run.
    r07_first_full_pass
    r08_signoff_both_levels
    r09_top_coverage
+   r10_closure
+   r11_release_1_0

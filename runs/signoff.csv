@@ -2,32 +2,32 @@ name,figure,value
 crossing_bank,bench_a_burst_gbps,140.81
 crossing_bank,bench_ab_gbps,128
 crossing_bank,bench_ba_gbps,127.97
-crossing_bank,cell_area_um2,3353.2
+crossing_bank,cell_area_um2,3360.03
 crossing_bank,core_area_um2,8398.08
 crossing_bank,die_area_um2,8822.65
 crossing_bank,excepted_endpoints,1364
 crossing_bank,exceptions,14
-crossing_bank,hold_slack_ns,0.003447
+crossing_bank,hold_slack_ns,0.003457
 crossing_bank,max_delays_ns,0.909
 crossing_bank,period_ns,0.909
-crossing_bank,power_mw,43.0856
-crossing_bank,setup_slack_ns,0.008247
+crossing_bank,power_mw,42.9985
+crossing_bank,setup_slack_ns,0.014559
 crossing_bank,synth_cells,16749
 crossing_bank,timed_endpoints,21532
-crossing_bank,wire_length_um,112494
+crossing_bank,wire_length_um,115955
 gulch_idb,bench_a_burst_gbps,140.81
 gulch_idb,bench_ab_gbps,128
 gulch_idb,bench_ba_gbps,127.97
-gulch_idb,cell_area_um2,9695.98
+gulch_idb,cell_area_um2,8481.8
 gulch_idb,core_area_um2,96836.9
 gulch_idb,die_area_um2,98994.7
 gulch_idb,excepted_endpoints,4016
 gulch_idb,exceptions,30
-gulch_idb,hold_slack_ns,0.007493
+gulch_idb,hold_slack_ns,0.006603
 gulch_idb,max_delays_ns,6.909
 gulch_idb,period_ns,0.909
-gulch_idb,power_mw,210.046
-gulch_idb,setup_slack_ns,0.049952
+gulch_idb,power_mw,208.265
+gulch_idb,setup_slack_ns,0.042533
 gulch_idb,synth_cells,31609
-gulch_idb,timed_endpoints,55265
-gulch_idb,wire_length_um,1.02699e+06
+gulch_idb,timed_endpoints,55257
+gulch_idb,wire_length_um,965880

@@ -12,21 +12,18 @@ on a yield-approved cell list: the top gulch_idb, a strip of 889.92 x 111.24
 um, and the partition crossing_bank, placed four times, with 18 SRAM macros
 in all.
 
-![Routed top level: four banks in a row, path tables at the center](runs/gulch_idb_routed.png)
+![Routed top level: four banks in a row, path tables at the center, with the west mouth and the center enlarged](runs/gulch_idb_routed.png)
 
-**Status: signed off at both levels.** Both levels were rebuilt from clean
-and went through the whole run of the sign-off command `signoff`, bank first,
-and both gave SIGNOFF PASS (run r08, on the tree of commit e9d9861, whose RTL
-is that of commit 8731af9). The project's own checks (flat timing, scan
-shift, cell use) pass on the same layouts, and the four-state check on the
-RTL and the synthesized netlist. RTL freeze is
-declared at commit 8731af9. Every figure below comes from run r08 unless its
-row names another run. Commit 38c477d then added bench checks of ring
-accesses and snapshots that meet a reset, and the checks that depend on the
-bench (bench, coverage, mutants, gate-level simulation) passed again at both
-levels on the same layouts (run r09); the power check was not repeated, since
-its workload run is unchanged. The sign-off command is a tool the project needs;
-tools/ names the other tools and the steps they run.
+**Release 1.0, commit 8d853b5.** Both levels were rebuilt by `make signoff`
+from a fresh clone of commit 8d853b5 and went through the whole run of the
+sign-off command `signoff`, bank first: both gave SIGNOFF PASS (run r10), and
+then SIGNOFF PASS under the release bars (`signoff run --release`, run r11).
+The RTL is that of the freeze at commit 8731af9. One of the project's own
+checks misses: flat timing in functional mode at SS fails by 65.9 ps on one
+scan link into bank 3, which functional mode never uses (see below). Every
+figure below comes from run r10 on that commit unless its row names another
+run. The sign-off command is a tool the project needs; tools/ names the other
+tools and the steps they run.
 
 ## Targets and results
 
@@ -37,52 +34,62 @@ figures through it are estimates.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput A to B | at least 120 Gb/s | 128.00 Gb/s | r08 (bench workload) |
-| Throughput B to A | at least 120 Gb/s | 127.97 Gb/s | r08 |
-| A side first burst | at least 139.4 Gb/s | 140.81 Gb/s | r08 |
-| Setup, clk_a 909 ps, clk_b 1000 ps, clk_cfg 5000 ps, SS with OCV | no violation | bank +8.2 ps, top +50.0 ps; flat +50.0 ps | r08 |
-| Hold at SS and FF | no violation | bank +3.4 ps, top +7.5 ps; flat +7.5 ps | r08 |
-| Scan shift mode at 100 MHz | timed, chains shift | shift mode signed off at both levels; 11 chains shift | r08 |
-| Strip aspect ratio | 8:1 | 889.92 x 111.24 um, 8.0:1 | r05 |
-| Partition shape and utilization | about 2:1 at 53% | 129.60 x 64.80 um core, 53.1% placed; routed 57.1% with macros | r05, r08 |
-| Channels between partitions | at most 12 um | 12.000 um | r05 |
-| Layers | banks M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | r08 |
-| Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.39%, top 1.97% (VDD) and 2.14% (VSS) | r08 |
-| Banned cells | none, ECO and hold buffers included | 0 in both routed netlists | r08 |
-| SLVT share | at most 32% | 7.4% bank, 18.8% top (routed) | r08 |
-| Size | about 101,000 cells, 18 SRAMs | 98,605 synthesized (16,749 x 4 + 31,609); 147,290 routed (fill and taps excluded); 18 SRAMs | r08 |
-| DRC and LVS | clean | pass at both levels | r08 |
-| Mutants | 85% of all, 70% in control | bank 29/30 and 20/20, top 30/30 and 18/20 | r08, r09 |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | r09 |
-| Power, workload | reported | bank 43.09 mW, 210.05 mW for the whole bridge (TT), the banks' runs included | r08 |
+| Throughput A to B | at least 120 Gb/s | 128.00 Gb/s | r10 (bench workload) |
+| Throughput B to A | at least 120 Gb/s | 127.97 Gb/s | r10 |
+| A side first burst | at least 139.4 Gb/s | 140.81 Gb/s | r10 |
+| Setup, clk_a 909 ps, clk_b 1000 ps, clk_cfg 5000 ps, SS with OCV | no violation | bank +14.6 ps, top +42.5 ps; flat -65.9 ps on one scan link (func), +295.3 ps (shift) | r10 |
+| Hold at SS and FF | no violation | bank +3.5 ps, top +6.6 ps; flat +6.6 ps | r10 |
+| Scan shift mode at 100 MHz | timed, chains shift | shift mode signed off at both levels; 11 chains shift, longest 3,135 flops | r10 |
+| Strip aspect ratio | 8:1 | 889.92 x 111.24 um, 8.0:1 | r10 |
+| Outline | bank at most 8,850 um2, top at most 99,200 um2 | 8,822.6 um2, 98,994.7 um2 | r10 |
+| Partition shape and utilization | about 2:1 at 53% | 129.60 x 64.80 um core, 53.1% placed | r05 |
+| Channels between partitions | at most 12 um | 12.000 um | r10 |
+| Layers | banks M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | r10 |
+| Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.39%, top 1.96% (VDD) and 2.13% (VSS) | r10 |
+| Banned cells | none, ECO and hold buffers included | 0 in both routed netlists | r10 |
+| SLVT share | at most 32% | 7.1% bank, 4.9% top (routed) | r10 |
+| Size | about 101,000 cells, 18 SRAMs | 98,605 synthesized; 116,363 placed (18,211 x 4 + 43,519); 129,390 routed; 18 SRAMs | r10 |
+| DRC and LVS | clean | pass at both levels | r10 |
+| Mutants | 85% of all, 70% in control | bank 29/30 and 20/20, top 30/30 and 19/20 | r10 |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | r10 |
+| Power, workload | reported | bank 43.00 mW, 208.26 mW for the whole bridge (TT), the banks' runs included | r10 |
 
 ## What is closed and what is open
 
 Closed: the specification and its review table, the protocol models, the RTL
-of both levels at full size (frozen at commit 8731af9), the testbench (twelve
-runs), the approved cell list and the cell-use report, constraints for both
-modes, synthesis, the layout of both levels to GDS with scan, clock trees,
-routing, a scripted ECO stage and the bank's hand-off views, the whole
-sign-off run of crossing_bank and of gulch_idb (both SIGNOFF PASS, bank
-first, run r08), and the project's own checks on the same layouts: flat
-timing in both modes at SS and FF, scan shift through all eleven chains, the
-four-state check after reset (RTL and synthesized netlist), cell use and the
-routed report. No sign-off item is pending, so signoff/pending holds no rows
-and is not in the tree.
+of both levels (frozen at commit 8731af9), the testbench (twelve runs), the
+approved cell list and the cell-use report, constraints for both modes,
+synthesis, the layout of both levels to GDS with scan, clock trees, routing
+and a scripted ECO stage, the hand-off views of both levels (`make views`,
+read back by `make views-check`), the whole sign-off of crossing_bank and of
+gulch_idb (SIGNOFF PASS, runs r10 and r11), and the project's own checks on
+the same layouts: scan shift through all eleven chains, the four-state check
+on the RTL, the synthesized and the final netlists (scan outputs included),
+cell use, the views' read-back, and flat timing in shift mode and at FF. No
+sign-off item is pending, so signoff/pending holds no rows and is not in the
+tree. Run r10 records the closure work: chain ends, cells by stage, balanced
+chains, routing and pictures (runs/r10_closure.rst).
 
-Open: the four-state check passes on the RTL and the synthesized netlist
-(`make x-check`); run by hand on the routed top netlist it fails on scan_out[9:8] only (2,395 of 108,281 output
-samples), since the top's clk_a and clk_b chains end on flops without reset,
-so the stitched scan outputs are unknown in functional mode. Every functional
-output is known there. Whether scan_out belongs to the checked set is open.
+Open:
+- Flat timing in functional mode at SS fails by 65.9 ps on the scan link
+  from the last top flop of the segment ahead of bank 3 into the bank. The
+  scan-input checks carry no condition on scan_en, so the link is timed at the
+  functional period although functional mode never takes it; sign-off does not
+  see it, because the bank's view cuts the setup of its scan inputs. In shift
+  mode flat timing passes.
+- The top's global route leaves 15 edges one track over the adjusted
+  capacity, beside the tables' pin edges, where the M5 straps' via stacks take
+  M4 tracks; detailed routing is clean (runs/gulch_idb_congestion.png).
+- Placed cells are 116,363 against the about 101,000 of the requirements,
+  which the plan counted at synthesis.
 
-Known weaknesses: two mutants of the top survive the bench (98, a writer's
-count during the late flush, and 107, the egress round-robin start after
-reset). Probes showed that neither changes anything at the ports, but neither
-was proved equivalent. The bench's shift-mode check covers the falling edge of
-the A and B resets only. The routed report of utilization, skew and insertion
-delay has no bar and has not been run on a bad input. The cell total after routing is 147,290, above the about
-101,000 of the requirements, which counted synthesized cells.
+Known weaknesses: mutant 98 of the top (a writer's seen count during the late
+flush) survives; a shadow copy in all bench runs never differed where it is
+read, but no proof was made. No crosstalk analysis was made; the router's
+noise cures over the banks are off, since no limit asks for them. The bench's
+first-choice case stops a clock outside reset, which the specification does
+not address. The routed report of utilization, skew and insertion delay has
+no bar and has not been run on a bad input.
 
 ## Build and test
 
@@ -98,13 +105,16 @@ levels, and equivalence of the placed bank netlist. It ends with a passed and
 failed count.
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs the
-whole sign-off of each level (bank first) and the project's own checks, and
-fails when any of them fails. It takes about 80 minutes on 8 cores. A stage
+whole sign-off of each level (bank first), the hand-off views and the
+project's own checks, and fails when any of them fails. It takes about 90
+minutes on 8 cores. `make signoff SIGNOFF_FLAGS=--release` applies the
+release bars. A stage
 is redone when the content of one of its inputs changes, not its date.
 
 Other targets: `make lib`, `make synth`, `make place`, `make flow-bank-final`,
 `make bank-views`, `make flow-top-final`, `make cell-use`, `make
-routed-reports`, `make flat-timing`, `make scan-check`, `make x-check`,
+stage-cells`, `make routed-pictures`, `make routed-reports`, `make views`,
+`make views-check`, `make flat-timing`, `make scan-check`, `make x-check`,
 `make checks-bad`, `make model` (the protocol models, outside CI), `make
 bench`.
 
