@@ -66,8 +66,8 @@ gulch_idb (SIGNOFF PASS, runs r10 and r11), and the project's own checks on
 the same layouts: scan shift through all eleven chains, the four-state check
 on the RTL, the synthesized and the final netlists (scan outputs included),
 cell use, the views' read-back, and flat timing in shift mode and at FF. No
-sign-off item is pending, so signoff/pending holds no rows and is not in the
-tree. Run r10 records the closure work: chain ends, cells by stage, balanced
+sign-off item is pending; signoff/pending holds one row of the project's own,
+the flat timing miss below. Run r10 records the closure work: chain ends, cells by stage, balanced
 chains, routing and pictures (runs/r10_closure.rst).
 
 Open:
