@@ -451,6 +451,57 @@ proc stitch_scan_chains { chains band_um reset_pins known_inputs {feeds {}} {blo
       lappend chain [lindex $item 3]
     }
 
+    # Balance with the blocks: segments of the order run ahead of each
+    # block's chain of this clock, and the rest make the level's own chain,
+    # so that every chain of the clock has about the same length. A segment
+    # takes the flops nearest to its block's scan input, in the order above;
+    # the block farthest from the clock's flops chooses first.
+    set segments [dict create]
+    if { [dict exists $feeds $clock] } {
+      set count [expr { [llength [dict get $feeds $clock]] / 3 }]
+      set share [expr { ([llength $chain] + $count * $block_length) / ($count + 1) - $block_length }]
+      if { $share < 2 } {
+        utl::error FLW 912 "chain $index: too few flops to balance with the blocks"
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $chain {
+        lassign [$inst getLocation] x y
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      }
+      set mean_x [expr { $sum_x / [llength $chain] }]
+      set mean_y [expr { $sum_y / [llength $chain] }]
+      set by_distance {}
+      foreach {port instance pin} [dict get $feeds $clock] {
+        lassign [scan_block_input $block $instance $pin] px py
+        lappend by_distance [list [expr { abs($px - $mean_x) + abs($py - $mean_y) }] $port $px $py]
+      }
+      foreach item [lsort -real -decreasing -index 0 $by_distance] {
+        lassign $item distance port px py
+        set keyed {}
+        for { set i 0 } { $i < [llength $chain] } { incr i } {
+          lassign [[lindex $chain $i] getLocation] x y
+          lappend keyed [list [expr { abs($x - $px) + abs($y - $py) }] $i]
+        }
+        set taken [dict create]
+        foreach pick [lrange [lsort -integer -index 0 $keyed] 0 [expr { $share - 1 }]] {
+          dict set taken [lindex $pick 1] 1
+        }
+        set segment {}
+        set rest {}
+        for { set i 0 } { $i < [llength $chain] } { incr i } {
+          if { [dict exists $taken $i] } {
+            lappend segment [lindex $chain $i]
+          } else {
+            lappend rest [lindex $chain $i]
+          }
+        }
+        dict set segments $port $segment
+        set chain $rest
+      }
+    }
+
     # A chain must neither start nor end on a first synchronizer stage, whose
     # output would reach the scan port unsynchronized, nor on a port register,
     # whose port path the scan buffers would load. Its end must be known after
@@ -466,23 +517,6 @@ proc stitch_scan_chains { chains band_um reset_pins known_inputs {feeds {}} {blo
     }
     set tail [lindex $chain $i]
     set chain [concat [lreplace $chain $i $i] [list $tail]]
-
-    # Balance with the blocks: the first flops of the order run in segments
-    # ahead of each block's chain of this clock, and the rest make the
-    # level's own chain, so that every chain of the clock has about the same
-    # length.
-    set segments {}
-    if { [dict exists $feeds $clock] } {
-      set count [expr { [llength [dict get $feeds $clock]] / 3 }]
-      set share [expr { ([llength $chain] + $count * $block_length) / ($count + 1) - $block_length }]
-      if { $share < 2 } {
-        utl::error FLW 912 "chain $index: too few flops to balance with the blocks"
-      }
-      for { set i 0 } { $i < $count } { incr i } {
-        lappend segments [lrange $chain [expr { $i * $share }] [expr { ($i + 1) * $share - 1 }]]
-      }
-      set chain [lrange $chain [expr { $count * $share }] end]
-    }
     set chain [scan_allowed_head $chain $index]
 
     set net [scan_link $block [scan_connect_port_input $block "scan_in\[$index\]"] $chain]
@@ -491,10 +525,12 @@ proc stitch_scan_chains { chains band_um reset_pins known_inputs {feeds {}} {blo
     utl::info FLW 909 "chain $index ($clock): [llength $chain] flops"
 
     # Segments: from the port of the block's chain to the block's scan input
-    if { [llength $segments] > 0 } {
-      foreach {port instance pin} [dict get $feeds $clock] segment $segments {
+    if { [dict size $segments] > 0 } {
+      foreach {port instance pin} [dict get $feeds $clock] {
+        set segment [dict get $segments $port]
         set target [[$block findInst $instance] findITerm "scan_in\[$pin\]"]
         $target disconnect
+        set segment [scan_nearest_tail $segment [scan_block_input $block $instance $pin] $port]
         set segment [scan_allowed_head $segment $port]
         set net [scan_link $block [scan_connect_port_input $block "scan_in\[$port\]"] $segment]
         $target connect $net
@@ -502,6 +538,45 @@ proc stitch_scan_chains { chains band_um reset_pins known_inputs {feeds {}} {blo
       }
     }
   }
+}
+
+# Centre of a block's scan input, in database units
+proc scan_block_input { block instance pin } {
+  set box [[[$block findInst $instance] findITerm "scan_in\[$pin\]"] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# The flop nearest to the block's scan input ends the segment. The link into
+# a block has no setup check in the block's timing view, whose scan inputs
+# move data in shift mode only, so neither the flow's repair nor the level's
+# sign-off shortens it, while flat timing times it at the functional period.
+# Segments cut from the row order ended where that order left them, up to
+# 555 um from the far bank's input (run r10). Moving the nearest flop to the
+# end leaves one more link inside the level, which the flow times and repairs.
+proc scan_nearest_tail { chain target index } {
+  lassign $target px py
+  set best -1
+  set best_distance 0
+  for { set i 0 } { $i < [llength $chain] } { incr i } {
+    set inst [lindex $chain $i]
+    if { ![scan_allowed_end $inst] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - $px) + abs($y - $py) }]
+    if { $best < 0 || $distance < $best_distance } {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  if { $best < 0 } {
+    utl::error FLW 915 "chain $index has no flop that may end it"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  utl::info FLW 916 [format "chain %s ends %.1f um from its block's scan input" \
+    $index [expr { double($best_distance) / $dbu }]]
+  set tail [lindex $chain $best]
+  return [concat [lreplace $chain $best $best] [list $tail]]
 }
 
 # The nearest flop that may start a chain moves to its head. A flop behind a
