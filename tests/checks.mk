@@ -119,9 +119,10 @@ flat_liberty = $(foreach vt,$(CHECK_VTS),\
 flat_kit_corner = $(if $(filter slow,$(1)),SS,FF)
 
 # $(1) mode, $(2) corner, $(3) log, $(4) top netlist, $(5) bank netlist,
-# $(6) instance and SPEF pairs, $(7) 1 to run without parasitics
+# $(6) instance and SPEF pairs, $(7) 1 to run without parasitics,
+# $(8) constraints (default: the mode's own)
 define flat_run
-( FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/gulch_idb.$(1).sdc \
+( FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(if $(strip $(8)),$(strip $(8)),constraints/gulch_idb.$(1).sdc) \
 	FLAT_LIBERTY="$(call flat_liberty,$(call flat_kit_corner,$(2)))" \
 	FLAT_TOP_NETLIST=$(strip $(4)) FLAT_BANK_NETLIST=$(strip $(5)) FLAT_SPEF="$(strip $(6))" FLAT_NO_PARASITICS=$(strip $(7)) \
 	$(STA) scripts/flat_timing.tcl > $(3) 2>&1; status=$$?; grep '^FLAT' $(3); exit $$status )
@@ -131,13 +132,24 @@ flat_spef = - $(FLAT_TOP_RUN)/parasitics/$(1).spef $(foreach bank,$(FLAT_BANKS),
 
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+# The routed runs read the top's hand-off constraints (make views), whose
+# port delays count from the reference pins that the chip is given. The
+# mode's own constraints choose the register nearest the mean clock arrival
+# when they are read; read flat, that mean takes in the banks' registers as
+# well and moves the reference off the hand-off's: on the layout of run r12
+# it came 10 ps earlier at the fast corner, and the hold of input
+# a_rx_tdata[93] read -1.7 ps where sign-off read +8.1 ps.
+FLAT_HANDOFF_SDC = $(TOP_OUT)/gulch_idb.$(1).sdc
+
+flat-timing: $(call FLAT_HANDOFF_SDC,func) $(call FLAT_HANDOFF_SDC,shift)
+	$(MAKE) $(addprefix flat-timing-,$(FLAT_RUNS))
 
 flat-timing-%:
 	mkdir -p $(CHECKS)/flat
 	$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECKS)/flat/$*.log,\
 		$(FLAT_TOP_RUN)/layout/final.v,$(FLAT_BANK_RUN)/layout/final.v,\
-		$(call flat_spef,$(call flat_kit_corner,$(word 2,$(subst -, ,$*)))))
+		$(call flat_spef,$(call flat_kit_corner,$(word 2,$(subst -, ,$*)))),,\
+		$(call FLAT_HANDOFF_SDC,$(word 1,$(subst -, ,$*))))
 
 # Placed netlists have no parasitics or clock trees: an estimate only
 flat-timing-placed: $(addprefix flat-timing-placed-,$(FLAT_RUNS))
