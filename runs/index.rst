@@ -32,6 +32,9 @@ r09     bench, coverage     both                                                
 r10     sign-off            crossing_bank    +14.6        0.000     +3.5      0         0     3,360 logic, 20,457
 r10     sign-off            gulch_idb        +42.5        0.000     +6.6      15        0     8,482 logic, 47,562
 r11     release 1.0         both             as r10                                           release bars at both levels
+r12     sign-off            crossing_bank    +14.6        0.000     +3.5      0         0     3,360 logic, 20,457 (as r10)
+r12     sign-off            gulch_idb        +36.8        0.000     +8.1      13        0     8,388 logic, 48,632
+r13     release 1.1         both             as r12                                           release bars at both levels
 ======  ==================  ===============  ===========  ========  ========  ========  ====  ===========================
 
 The records below give cause, fix and figures for each run.
@@ -49,3 +52,5 @@ The records below give cause, fix and figures for each run.
    r09_top_coverage
    r10_closure
    r11_release_1_0
+   r12_scan_links_flat_timing
+   r13_release_1_1

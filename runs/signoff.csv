@@ -18,16 +18,16 @@ crossing_bank,wire_length_um,115955
 gulch_idb,bench_a_burst_gbps,140.81
 gulch_idb,bench_ab_gbps,128
 gulch_idb,bench_ba_gbps,127.97
-gulch_idb,cell_area_um2,8481.8
+gulch_idb,cell_area_um2,8388.3
 gulch_idb,core_area_um2,96836.9
 gulch_idb,die_area_um2,98994.7
 gulch_idb,excepted_endpoints,4016
 gulch_idb,exceptions,30
-gulch_idb,hold_slack_ns,0.006603
+gulch_idb,hold_slack_ns,0.008078
 gulch_idb,max_delays_ns,6.909
 gulch_idb,period_ns,0.909
-gulch_idb,power_mw,208.265
-gulch_idb,setup_slack_ns,0.042533
+gulch_idb,power_mw,208.636
+gulch_idb,setup_slack_ns,0.036812
 gulch_idb,synth_cells,31609
 gulch_idb,timed_endpoints,55257
-gulch_idb,wire_length_um,965880
+gulch_idb,wire_length_um,966917
