@@ -19,7 +19,7 @@ The last column names the run that covers each finding. Bench runs are runs of t
 top-level testbench (workload, reset_a, reset_b, reset_cfg, single_beat, regions,
 timesync, drops, reconfig, ring, fairness and flush), and every bench run also carries the
 RTL's assertions. Models are named by their verifier (credit_messages,
-check_pipeline) and a broken variant by its switch. Runs r01 to r11 are the
+check_pipeline) and a broken variant by its switch. Runs r01 to r13 are the
 implementation run records, and every finding names the run that covers it.
 
 2 Review of the plan
@@ -81,7 +81,7 @@ The following table lists the findings of both reviews.
      - minor
      - The budget states compare, 8-bit addition and select.
      - setup timing of crossing_bank after placement (run r05, estimate) and in
-       the routed sign-off runs r10 and r11
+       the routed sign-off runs r12 and r13
    * - L1
      - A reset of one domain cleared only its own end of each count pair. The peer's
        synchronizer could capture a multi-bit change and return 226 credits for 10,
@@ -128,7 +128,7 @@ The following table lists the findings of both reviews.
      - One write bus per side shared by the banks, and 22.14 um corridors (758
        tracks after the straps, 531 bus signals) in a strip of 889.92 x 111.24 um.
      - floorplan of run r05 (71% of the tracks, 1% over the target); global route
-       of run r10 (518 nets cross the west mouth's north corridor, 322 of them on
+       of run r12 (517 nets cross the west mouth's north corridor, 322 of them on
        M4 and M6, 42% of their tracks) and detailed routing without violations
    * - B2
      - Eight register stages after the Gray register left no time for the
@@ -145,7 +145,7 @@ The following table lists the findings of both reviews.
      - The 3% is shared as 2.5% top and 0.5% bank, and each bump feeds the straps
        under its whole pad.
      - sign-off IR analysis at both levels with the macro power estimates (runs
-       r10 and r11)
+       r12 and r13)
    * - B4
      - The aggregate give-back was stated as three clk_a cycles after the take,
        shorter than the stage list gives.

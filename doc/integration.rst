@@ -14,7 +14,7 @@ It routes signals on M1 to M7 and carries power on M8 and M9. Ports and behaviou
 are given in the Gulch-IDB interface specification, and the floorplan in the
 Gulch-IDB implementation plan.
 
-Layout figures below are those of run r10 (commit 8d853b5), whose layouts the
+Layout figures below are those of run r12 (commit e0b5c64), whose layouts the
 hand-off views of section 10 are built from.
 
 2 Pin plan
@@ -23,7 +23,7 @@ hand-off views of section 10 are built from.
 Every signal pin lies on the die edge of its interface. The north and south pins are
 on M5 and the west pins on M4, and the bits of each north and south bus are placed in
 order. The following table gives each group of pins with its span along the edge,
-measured from the die's lower left corner in the final DEF of run r10. The LEF view
+measured from the die's lower left corner in the final DEF of run r12. The LEF view
 of section 10 holds the exact shapes.
 
 =============================================  =====  =====  ======================
@@ -76,14 +76,14 @@ clk_cfg    200 MHz     100 MHz    west   rst_cfg_n, with the ring
 
 Each clock pin drives one tree inside the block. The following table gives the
 insertion delay from each pin to its registers at the slow corner (routed report of
-run r10). The bank registers are counted with the tree inside the bank.
+run r12). The bank registers are counted with the tree inside the bank.
 
 =========  =====================
 Clock      Insertion delay (ps)
 =========  =====================
-clk_a      362 to 475
-clk_b      431 to 539
-clk_cfg    288 to 331
+clk_a      398 to 517
+clk_b      397 to 499
+clk_cfg    320 to 366
 =========  =====================
 
 Each reset is active low and may be asserted asynchronously. It must stay low for at
@@ -160,7 +160,7 @@ The block has one supply pair, VDD and VSS, and no power switch. Its M8 and M9 s
 form a mesh over the whole strip, and M8 and M9 carry no signal. The supply pins are
 bump pads on the M9 straps, at the points where the chip's bumps must connect, since
 sign-off feeds the grid only through them. The following table gives the pads of run
-r10.
+r12.
 
 =====  ====  ===========================  ======================
 Rail   Pads  Columns (x of centre, um)    Rows (y of centre, um)
@@ -176,7 +176,7 @@ Each pad is 16 um long and covers a bundle of two 2 um M9 straps whose centres l
 The static IR drop limit of the block is 3% of the supply per rail, counted from the
 bump pads, and is shared as 2.5% for the top and 0.5% for the bank, because a bank's
 grid hangs from the top's grid at its M6 supply pins and the two drops add. The
-following table gives the drops of run r10 on the workload run's power.
+following table gives the drops of run r12 on the workload run's power.
 
 =====  ==========  ==========  =================
 Rail   Top         Bank        Block, pad to cell
@@ -188,8 +188,8 @@ VSS    2.13%       0.39%       2.52%
 The drop ahead of the pads (package, bumps and any chip grid above M9) is not part of
 the block's 3%. Of that 3%, the block leaves 0.48% on VSS and 0.68% on VDD unused,
 which is the share that the chip may add where it holds every cell within 3% of the
-supply. The block's power at the typical corner is 208.26 mW on the workload run,
-43.00 mW of it in each bank (run r10).
+supply. The block's power at the typical corner is 208.64 mW on the workload run,
+43.00 mW of it in each bank (run r12).
 
 6 Register ring
 ===============
@@ -255,7 +255,7 @@ value once reset has acted. The scan flops have an inverting output only, so a c
 can invert its data.
 
 The following table gives the chains, their lengths and polarity as the scan shift
-check of run r10 traced them.
+check of run r12 traced them.
 
 =======  =======  ========================  ============================  =======  ========
 Chain    Clock    Flops                     Ports                         Length   Inverts
@@ -322,15 +322,15 @@ inputs: a bank timing view cut off in its first pin, a fast view that carries th
 slow figures, and an SDC that sources a file.
 
 The following table gives the clock-to-output figures of a few outputs of the top's
-views built from the r10 layouts, at the least clock slew and load of each table.
+views built from the r12 layouts, at the least clock slew and load of each table.
 
 ==============  =======  ==================  ==================
 Output          Clock    Slow, early/late    Fast, early/late
 ==============  =======  ==================  ==================
-a_tx_tvalid     clk_a    561.1 / 592.3 ps    314.7 / 327.8 ps
-a_crd_valid     clk_a    535.1 / 560.9 ps    300.0 / 310.8 ps
-b_tx_tvalid     clk_b    612.4 / 651.8 ps    340.9 / 355.5 ps
-ring_out_valid  clk_cfg  546.1 / 580.4 ps    301.7 / 312.1 ps
+a_tx_tvalid     clk_a    574.3 / 606.5 ps    324.8 / 337.3 ps
+a_crd_valid     clk_a    584.3 / 610.7 ps    327.3 / 338.5 ps
+b_tx_tvalid     clk_b    580.9 / 618.8 ps    333.7 / 348.2 ps
+ring_out_valid  clk_cfg  554.7 / 590.0 ps    320.6 / 335.7 ps
 ==============  =======  ==================  ==================
 
 11 What the chip must not assume
@@ -349,13 +349,17 @@ The views stand for the block within the limits below.
   5 mW per fakeram7_2048x39.
 - The timing views model the functional mode. Shift mode is timed from the netlist,
   the SPEF and the shift constraints.
-- The timing views come from the router's timer. On the r10 layout it reads the top's
-  functional setup slack at the slow corner as +37.9 ps where sign-off reads
-  +42.5 ps, and both read hold at the fast corner as +6.6 ps (run r10).
+- The timing views come from the router's timer. On the r12 layout it reads the top's
+  functional setup slack at the slow corner as +29.7 ps where sign-off reads
+  +36.8 ps, and hold at the fast corner as +8.7 ps where sign-off reads +8.1 ps
+  (run r12).
 - The reference pins of the hand-off constraints, the pin order along each edge and
-  the chain lengths belong to the r10 layout and change with a new one. Sign-off
+  the chain lengths belong to the r12 layout and change with a new one. Sign-off
   times one corner at a time and can choose another register near the mean as a
-  port's reference.
-- Flat timing of the hand-off netlists times the scan link from the top into bank 3
-  at the functional period and misses it by 65.9 ps at the slow corner (run r10).
-  Functional mode never takes a scan input, and shift mode meets it.
+  port's reference. Flat timing of the hand-off netlists reads the hand-off
+  constraints; read flat, the mode's own constraints would take the banks'
+  registers into the mean and move the reference (run r12).
+- The scan links from the top into the banks get no timing repair for the functional
+  period, since a bank's view has no setup arc on its scan inputs. Flat timing of the
+  hand-off netlists reads +36.0 ps on the worst of them at the slow corner (run r12).
+  Functional mode never takes a scan input.

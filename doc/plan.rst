@@ -394,16 +394,16 @@ scan: chains of banks 0 and 1, scan_en, scan_mode          about 10
 =========================================================  =======
 
 The 531 bus signals and about 10 scan signals take 71% of the 758 tracks (run r05),
-1% above the 70% target. At global route (run r10) 518 nets cross the west mouth in
-the north corridor, but the router puts 196 of them on M2, so M4 and M6 carry 322,
+1% above the 70% target. At global route (run r12) 517 nets cross the west mouth in
+the north corridor, but the router puts 195 of them on M2, so M4 and M6 carry 322,
 42% of their tracks. M7 runs north to south at the top, so no bus crosses a bank. The
 south corridor carries the clk_b buses and is the same by symmetry.
 
 Global routing keeps the platform's 25% adjustment on M2 and M3, which carry the
 cells' pin access, and 15% on M4 to M7, where detailed routing finished clean on
 edges that were one track over at 25%. Beside the tables' pin edges the tables turn
-the corridor traffic aside, and the via stacks of the M5 straps take M4 tracks, so 15
-edges stay one track over (run r10). The tables draw their supply through the same
+the corridor traffic aside, and the via stacks of the M5 straps take M4 tracks, so 13
+edges stay one track over (run r12). The tables draw their supply through the same
 straps, so the strap pitch stays at 5.4 um.
 
 6.4 Repair margins
@@ -479,6 +479,16 @@ reference register and the hold buffers on its scan input would take the input's
 (set by reset, or loading only known values, not behind a clock gate and with no
 memory output in its cone), because scan_out is also seen in functional mode.
 
+Each segment takes the top flops of its clock nearest to its bank's scan input, the
+bank farthest from the clock's flops choosing first, and ends on the allowed flop
+nearest to that input. The link into a bank has no setup arc in the bank's timing
+view, whose scan inputs move data in shift mode only, so the router does not repair
+it for the functional period, and flat timing, whose scan-input checks have no
+condition on scan_en, times it there. The banks' scan inputs face away from the
+center (west edges, mirrored for banks 2 and 3), so the links run 200 to 310 um.
+Segments cut from the band order instead ended up to 555 um from the far bank's
+input and missed flat timing by 65.9 ps in functional mode (run r10).
+
 9 Cell list
 ===========
 
@@ -528,7 +538,7 @@ SLVT share                                   32% of the cells
 ====================
 
 The following table gives the figures measured on the design, each with the run that
-produced it. Runs r01 to r11 are the run records, and workload is a run of the
+produced it. Runs r01 to r13 are the run records, and workload is a run of the
 top-level testbench. Slack after placement is an estimate, because the clock trees
 are ideal, the parasitics are the placer's, the buffer memories have a typical-only
 view and the top sees the bank through an estimated timing view. A figure marked
@@ -541,7 +551,7 @@ PATHS                               8 to 24             8                       
 bank cells, synthesized             22,000              16,749 (4,904 registers)        r08
 top cells, synthesized              39,000 at most      31,609                          r08
 cells in all, synthesized           nearest 101,000     98,605                          r08
-cells in all, placed                nearest 101,000     116,363                         r10
+cells in all, placed                nearest 101,000     117,174                         r12
 bank core                           53%, 2:1            129.60 x 64.80 um, 53.1%        r05
 bank die                                                131.76 x 66.96 um               r05
 bank utilization after placement    53%                 55% (4,587 um2)                 r05
@@ -550,19 +560,19 @@ top utilization after placement                         51% (49,511 um2)        
 corridors                           22 um               22.14 um, 758 tracks            r05
 corridor signals at the west mouth  70% of the tracks   531 and about 10 scan, 71%      r05
 channels between banks              12 um or less       12.000 um                       r05
-corridor routing overflow           0                   15 edges one track over         r10
+corridor routing overflow           0                   13 edges one track over         r12
 setup WNS bank, clk_a and clk_b     >= 0                +39 ps, +44 ps (estimate)       r05
 setup WNS top, clk_a                >= 0                +29 ps (estimate)               r05
 setup WNS top, clk_b and clk_cfg    >= 0                +82 ps, +1,351 ps (estimate)    r05
-setup WNS bank, routed              >= 0                +14.6 ps (sign-off)             r10
-setup WNS top, routed               >= 0                +42.5 ps (sign-off)             r10
-utilization, bank routed                                57.6% with macros               r10
-hold WNS                            >= 0                +3.5 ps bank, +6.6 ps top       r10
-SLVT share, bank and top            <= 32%              7.1%, 4.9% (routed)             r10
-static IR drop, top and bank        2.5%, 0.5%          2.13%, 0.39%                    r10
+setup WNS bank, routed              >= 0                +14.6 ps (sign-off)             r12
+setup WNS top, routed               >= 0                +36.8 ps (sign-off)             r12
+utilization, bank routed                                57.6% with macros               r12
+hold WNS                            >= 0                +3.5 ps bank, +8.1 ps top       r12
+SLVT share, bank and top            <= 32%              7.1%, 6.1% (routed)             r12
+static IR drop, top and bank        2.5%, 0.5%          2.13%, 0.39%                    r12
 power grid                          connected           check_power_grid passes         r05
-scan chains 0 to 7                                      3,134 (clk_a), 3,132 (clk_b)    r10
-scan chains 8, 9 and 10                                 3,134, 3,135 and 179 flops      r10
+scan chains 0 to 7                                      3,134 (clk_a), 3,132 (clk_b)    r12
+scan chains 8, 9 and 10                                 3,134, 3,135 and 179 flops      r12
 AB and BA throughput                >= 120 Gb/s         128.00, 127.97 Gb/s             workload
 A-side burst throughput             >= 139.4 Gb/s       140.81 Gb/s                     workload
 ==================================  ==================  ==============================  ========
