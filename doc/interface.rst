@@ -182,8 +182,10 @@ entries (section 10.1), which leaves every path disabled.
 The ingress takes one beat per cycle while a_rx_tready is 1. Every packet is either
 accepted and written to its bank, or dropped whole. A dropped packet is still taken
 from the port up to its TLAST at the normal rate. The drop causes are listed in the
-following table. Each cause has a 16-bit wrapping counter per direction that counts
-dropped packets (addresses in section 9.3). The credits are returned as one drop
+following table. Each cause has a 16-bit counter per direction that counts dropped
+packets (addresses in section 9.3). From release 1.2 on, a counter stops at 0xFFFF and
+holds that value until the reset of its domain, so a count of 0xFFFF is a lower bound.
+In release 1.1 and earlier the counter wraps from 0xFFFF to 0. The credits are returned as one drop
 record of n beats, with n taken from Length, under the packet's received HopID, which
 is its source HopID.
 
@@ -433,7 +435,7 @@ Address            Domain B address   Access         Register
 0x4000 + h         0x8000 + h         remote RW      table entry h (AB in A, BA in B)
 0x4800             0x8800             remote RW      aggregate budget, 10 bits, reset 512
 0x4801             0x8801             remote RO      aggregate count, 10 bits
-0x4810 + c         0x8810 + c         remote RO      drop counter of cause c (0 to 6), 16 bits
+0x4810 + c         0x8810 + c         remote RO      drop counter of cause c (0 to 6), 16 bits, stops at 0xFFFF
 0x4900 + 32k + s   0x8900 + 32k + s   remote RO      writer status, bit 0 idle
 0x4A00 + 32k + s   0x8A00 + 32k + s   remote RO      reader status, bit 0 drained
 0x4B00             0x8B00             remote RO      time offset [31:0]
