@@ -280,10 +280,10 @@ The tester's shift time follows the longest chain, 3,135 cycles of 10 ns.
 
 ``make views`` builds the views of both levels from the final layouts into
 build/views/crossing_bank and build/views/gulch_idb. The chip uses the views of
-gulch_idb, which contain the banks. The bank's views are those that the top was laid
-out and timed with, and serve hierarchical timing and checks. Each view is rebuilt
-when the content of the final layout that it comes from changes. The following table
-lists the views of a level LEVEL.
+gulch_idb, which contain the banks. The bank's views serve hierarchical timing and
+checks, and its functional views are those that the top was laid out and timed with.
+Each view is rebuilt when the content of the final layout that it comes from changes.
+The following table lists the views of a level LEVEL.
 
 ============================  ==========================================================
 File                          Content and source
@@ -297,6 +297,9 @@ LEVEL_CORNER.lib              timing model at SS (slow), TT (typical) and FF (fa
                               each written in a session that reads only its corner's
                               libraries, from the functional constraints without the
                               input driving cell, on the extracted wires
+LEVEL_shift_CORNER.lib        timing model of shift mode at the same three corners,
+                              written in the same way from the shift constraints, the
+                              top's over the bank's shift view
 LEVEL.v                       netlist without supplies and without fill, decap, tap and
                               endcap cells
 LEVEL.supply.v                netlist with VDD and VSS connected, every cell included
@@ -313,13 +316,34 @@ typical and fast corners, as it does in sign-off.
 the session's log as readback_NAME.log beside the views. It reads the LEF on the
 technology LEF, each Liberty file alone, and each netlist linked with its SPEF and
 the constraints of each mode. The bank's LEF and Liberty are read where they are
-used, linked into the top's netlist at each corner. A read-back fails on an error, on
-a constraint that names no object, on a log that lacks the read of its view, and on
-an SDC that sources a file or reads the environment. The same target compares the
-clock-to-output arcs of the slow and fast timing views and fails unless the fast
-view is the faster one. ``make views-check-bad`` shows both checks failing on bad
-inputs: a bank timing view cut off in its first pin, a fast view that carries the
-slow figures, and an SDC that sources a file.
+used, linked into the top's netlist at each corner, the shift views with the top's
+shift constraints. A read-back fails on an error, on a constraint that names no
+object, on a log that lacks the read of its view, and on an SDC that sources a file
+or reads the environment. The same target compares the clock-to-output arcs of the
+slow and fast timing views of each mode and fails unless the fast view is the faster
+one.
+
+The same target reads the GDS of each level with KLayout and keeps the result as
+gds_check.txt beside the views. The check requires the following:
+
+- The GDS has one top cell, named after the level, and its bounding box and die
+  outline equal the SIZE of the level's LEF at the LEF's origin.
+- Every shape lies on a layer and datatype that the platform's KLayout technology
+  names in its stream-out map or its layer properties, or on 31/0, which holds the
+  placement blockages (section 11).
+- The top holds a crossing_bank cell with layout, placed as often as the netlist has
+  banks, and every cell of the bank's own GDS is found in it with the same distinct
+  shapes and placements.
+- The memories (fakeram7_2048x39 in the top, sram_2clk_128x64 in the bank) are placed
+  as often as the netlist has them and have no layout, and no other cell is empty
+  unless the level's GDS_ALLOW_EMPTY names it.
+
+``make views-check-bad`` shows these checks failing on bad inputs: a bank timing view
+cut off in its first pin, a fast view that carries the slow figures, an SDC that
+sources a file, and three small GDS files written at run time. The first is a top of
+the wrong outline with a layer outside the kit, empty banks and no table, the second
+a top whose bank is not the bank's GDS and is placed three times, and the third the
+bank's GDS handed off as the top.
 
 The following table gives the clock-to-output figures of a few outputs of the top's
 views built from the r12 layouts, at the least clock slew and load of each table.
@@ -347,8 +371,17 @@ The views stand for the block within the limits below.
   figure through a memory, in the views and in sign-off, is an estimate.
 - The IR drop figures rest on estimated memory power, 3 mW per sram_2clk_128x64 and
   5 mW per fakeram7_2048x39.
-- The timing views model the functional mode. Shift mode is timed from the netlist,
-  the SPEF and the shift constraints.
+- Each timing view models one mode. LEVEL_CORNER.lib holds functional mode and
+  LEVEL_shift_CORNER.lib shift mode, and each is valid only with scan_en and
+  scan_mode held as its constraints hold them (0 for functional, 1 for shift).
+- The GDS of both levels holds the floorplan's placement blockages (the halos around
+  the memories) as shapes on layer 31/0, which the platform's layer map does not name
+  (two in the bank, two more in the top). They are no mask data. The GDS read-back
+  of ``make views-check`` allows this one layer beyond the map, and the chip may drop
+  it.
+- In the top's GDS the standard cells and vias that the bank also uses carry each of
+  their shapes twice, because the merge adds the bank GDS's copy of each such cell
+  to the one already read. The shapes coincide exactly.
 - The timing views come from the router's timer. On the r12 layout it reads the top's
   functional setup slack at the slow corner as +29.7 ps where sign-off reads
   +36.8 ps, and hold at the fast corner as +8.7 ps where sign-off reads +8.1 ps

@@ -264,14 +264,48 @@ flow-clean:
 # Routed levels: cell use, pictures, utilization and clock trees
 # ----------------------------------------------------------------------------
 
-.PHONY: routed-reports
+.PHONY: routed-reports routed-reports-bad
 routed-reports: $(FLOW_BUILD)/bank/final.def $(FLOW_BUILD)/top/final.def
 	$(call flow_make,bank) run RUN_SCRIPT=$(CURDIR)/flow/report_routed.tcl RUN_LOG_NAME_STEM=report_routed \
 		REPORT_FILE=$(FLOW_BUILD)/bank/routed.rpt > $(FLOW_BUILD)/bank/routed_report.log
 	$(call flow_make,top) run RUN_SCRIPT=$(CURDIR)/flow/report_routed.tcl RUN_LOG_NAME_STEM=report_routed \
 		REPORT_FILE=$(FLOW_BUILD)/top/routed.rpt > $(FLOW_BUILD)/top/routed_report.log
-	grep -q 'utilization of the free core' $(FLOW_BUILD)/bank/routed.rpt
-	grep -q 'utilization of the free core' $(FLOW_BUILD)/top/routed.rpt
+	$(call routed_check,$(FLOW_BUILD)/bank/routed.rpt,crossing_bank,clk_a clk_b)
+	$(call routed_check,$(FLOW_BUILD)/top/routed.rpt,gulch_idb,clk_a clk_b clk_cfg)
+
+# Every line of a report is read, the areas must give the utilization, each
+# clock port must drive only tree buffers, and each clock needs its insertion
+# delay and skews at both corners.
+routed_check = $(PYTHON) scripts/routed_report.py --report $(1) --level $(2) --clocks '$(3)'
+
+# A bank report cut before its fast corner, one whose first setup skew is not
+# a number, and the report of the placed bank, which has no clock tree,
+# written by the same script in a work folder of its own. Extraction refuses
+# the placed bank's unrouted nets, so that session fails after the area and
+# clock port lines.
+ROUTED_CASES    = $(FLOW_BUILD)/routed_cases
+NO_TREE_RESULTS = $(ROUTED_CASES)/work/results/asap7/crossing_bank/base
+
+routed-reports-bad: $(FLOW_BUILD)/bank/routed.rpt $(BANK_RESULTS)/3_place.odb
+	mkdir -p $(NO_TREE_RESULTS)
+	sed '/^corner fast/,$$d' $(FLOW_BUILD)/bank/routed.rpt > $(ROUTED_CASES)/cut.rpt
+	! $(call routed_check,$(ROUTED_CASES)/cut.rpt,crossing_bank,clk_a clk_b) > $(ROUTED_CASES)/cut.log
+	grep -qF 'ROUTED FAIL  crossing_bank: corner sections slow, where slow fast are expected' $(ROUTED_CASES)/cut.log
+	grep -qF 'ROUTED FAIL  crossing_bank: no rise insertion delay of clk_a at the fast corner' $(ROUTED_CASES)/cut.log
+	sed '0,/ setup skew$$/s/^ *[-0-9.]* setup skew$$/    n\/a setup skew/' $(FLOW_BUILD)/bank/routed.rpt \
+		> $(ROUTED_CASES)/garbled.rpt
+	! $(call routed_check,$(ROUTED_CASES)/garbled.rpt,crossing_bank,clk_a clk_b) > $(ROUTED_CASES)/garbled.log
+	grep -qE '^ROUTED FAIL  crossing_bank: line [0-9]+ not read: n/a setup skew$$' $(ROUTED_CASES)/garbled.log
+	grep -qF 'ROUTED FAIL  crossing_bank: no setup skew of clk_a at the slow corner' $(ROUTED_CASES)/garbled.log
+	cp $(BANK_RESULTS)/3_place.odb $(NO_TREE_RESULTS)/6_final.odb
+	cp $(BANK_RESULTS)/3_place.sdc $(NO_TREE_RESULTS)/6_final.sdc
+	! $(call flow_make,bank) WORK_HOME=$(ROUTED_CASES)/work run RUN_SCRIPT=$(CURDIR)/flow/report_routed.tcl \
+		RUN_LOG_NAME_STEM=report_routed REPORT_FILE=$(ROUTED_CASES)/no_tree.rpt > $(ROUTED_CASES)/no_tree_session.log
+	! $(call routed_check,$(ROUTED_CASES)/no_tree.rpt,crossing_bank,clk_a clk_b) > $(ROUTED_CASES)/no_tree.log
+	grep -qF 'ROUTED FAIL  crossing_bank: clk_a has no clock tree' $(ROUTED_CASES)/no_tree.log
+	grep -qF 'ROUTED FAIL  crossing_bank: clk_b has no clock tree' $(ROUTED_CASES)/no_tree.log
+	@echo "ROUTED REPORT BAD CASES FAIL AS EXPECTED  report without its fast corner, skew that is not a number," \
+		"placed bank without a clock tree"
 
 # The final netlists hold every cell the flow added, hold and ECO buffers
 # included; fill and taps are left out.

@@ -6,12 +6,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 
-# the timer reads the extraction through a parasitics file
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(REPORT_FILE).spef
-read_spef $::env(REPORT_FILE).spef
-
 # Area by kind
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -46,7 +40,28 @@ puts $report [format "%-34s %12.1f %%" "utilization of the free core" \
                 [expr { 100.0 * $logic_area / ($core_area - $macro_area) }]]
 puts $report [format "%-34s %12.1f %%" "utilization with macros" \
                 [expr { 100.0 * ($logic_area + $macro_area) / $core_area }]]
+
+# Loads of each clock port, which are all tree buffers once the tree is built
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [get_full_name $source]
+    set buffers 0
+    set loads [[[$block findBTerm $port] getNet] getITerms]
+    foreach load $loads {
+      if { [lsearch -exact $::env(CTS_BUF_LIST) [[[$load getInst] getMaster] getName]] >= 0 } {
+        incr buffers
+      }
+    }
+    puts $report [format "%-34s %12d, %d of them tree buffers" "clock port $port loads" [llength $loads] $buffers]
+  }
+}
 close $report
+
+# The timer reads the extraction through a parasitics file
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(REPORT_FILE).spef
+read_spef $::env(REPORT_FILE).spef
 
 # Insertion delay and skew at each corner. A bank's clock pin counts with
 # the tree delay inside the bank, as its view gives it, since the top's tree

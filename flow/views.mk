@@ -4,7 +4,10 @@
 
 VIEWS          := $(abspath $(BUILD))/views
 BANK_OUT       := $(VIEWS)/crossing_bank
-TOP_OUT        := $(VIEWS)/gulch_idb
+# The top's views come from the release's layout, or with VIEW_TOP_LEVEL=eco1
+# and TOP_OUT=$(VIEWS)/gulch_idb_eco1 from the first ECO's
+VIEW_TOP_LEVEL ?= top
+TOP_OUT        ?= $(VIEWS)/gulch_idb
 VIEW_LOGS      := $(VIEWS)/logs
 VIEW_CORNERS   := slow typical fast
 VIEW_MODES     := func shift
@@ -46,13 +49,13 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call bank_liberty,$(corner))))
 # ----------------------------------------------------------------------------
 
 # The flow's GDS has the banks merged in
-$(TOP_OUT)/gulch_idb.gds: $(call content,$(FLOW_BUILD)/top/final.gds)
+$(TOP_OUT)/gulch_idb.gds: $(call content,$(FLOW_BUILD)/$(VIEW_TOP_LEVEL)/final.gds)
 	mkdir -p $(@D)
-	cp $(FLOW_BUILD)/top/final.gds $@
+	cp $(FLOW_BUILD)/$(VIEW_TOP_LEVEL)/final.gds $@
 
-$(TOP_OUT)/gulch_idb.lef: $(call content,$(FLOW_BUILD)/top/final.def flow/write_abstract.tcl)
+$(TOP_OUT)/gulch_idb.lef: $(call content,$(FLOW_BUILD)/$(VIEW_TOP_LEVEL)/final.def flow/write_abstract.tcl)
 	mkdir -p $(@D) $(VIEW_LOGS)
-	STAGE_ODB=$(TOP_RESULTS)/6_final.odb STAGE_LEF=$@ \
+	STAGE_ODB=$(call flow_results,$(VIEW_TOP_LEVEL),gulch_idb)/6_final.odb STAGE_LEF=$@ \
 		$(PNR_SHELL) $(CURDIR)/flow/write_abstract.tcl > $(VIEW_LOGS)/gulch_idb.lef.log
 
 # Timing views, one corner a session, from constraints without the driving
@@ -65,13 +68,52 @@ $(TOP_VIEW_SDC): $(call content,$(TOP_SDC))
 	grep -v set_driving_cell $(TOP_SDC) > $@
 
 define top_liberty
-$(TOP_OUT)/gulch_idb_$(1).lib: $(call content,$(FLOW_BUILD)/top/final.def $(TOP_VIEW_SDC) flow/write_views.tcl \
+$(TOP_OUT)/gulch_idb_$(1).lib: $(call content,$(FLOW_BUILD)/$(VIEW_TOP_LEVEL)/final.def $(TOP_VIEW_SDC) flow/write_views.tcl \
                                  $(FLOW_BUILD)/bank/crossing_bank_$(1).lib)
 	mkdir -p $$(@D) $(VIEW_LOGS)
-	$$(call view_session,top,$(VIEW_LOGS),gulch_idb_$(1).lib,write_views.tcl \
+	$$(call view_session,$(VIEW_TOP_LEVEL),$(VIEW_LOGS),gulch_idb_$(1).lib,write_views.tcl \
 		VIEW_CORNER=$(1) VIEW_SDC=$(TOP_VIEW_SDC) VIEW_LIB=$$@ $(if $(filter typical,$(1)),$$(TOP_TYPICAL)))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_liberty,$(corner))))
+
+# ----------------------------------------------------------------------------
+# Shift mode timing views
+# ----------------------------------------------------------------------------
+# The same script writes them from the shift constraints, again one corner a
+# session and without the driving cell. A view named shift_CORNER gives its
+# library that name (crossing_bank_shift_slow) and reads the list
+# SHIFT_CORNER_LIB_FILES, which is set here from the flow's own lists. The top
+# links the bank's shift view.
+BANK_SHIFT_SDC  = $(VIEWS)/work/crossing_bank.shift.view.sdc
+TOP_SHIFT_SDC   = $(VIEWS)/work/gulch_idb.shift.view.sdc
+
+view_upper      = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
+kit_libraries   = $(if $(filter slow,$(1)),WC,$(if $(filter fast,$(1)),BC,TC))_NLDM_LIB_FILES
+bank_shift_libraries = SHIFT_$(call view_upper,$(1))_LIB_FILES='$$($(call view_upper,$(1))_LIB_FILES)'
+top_shift_libraries  = SHIFT_$(call view_upper,$(1))_LIB_FILES='$$($(call kit_libraries,$(1))) \
+                       $(BANK_OUT)/crossing_bank_shift_$(1).lib $$(TABLE_LIB)'
+
+$(BANK_SHIFT_SDC): $(call content,constraints/crossing_bank.shift.sdc)
+	mkdir -p $(@D)
+	grep -v set_driving_cell constraints/crossing_bank.shift.sdc > $@
+
+$(TOP_SHIFT_SDC): $(call content,constraints/gulch_idb.shift.sdc)
+	mkdir -p $(@D)
+	grep -v set_driving_cell constraints/gulch_idb.shift.sdc > $@
+
+define shift_liberty
+$(BANK_OUT)/crossing_bank_shift_$(1).lib: $(call content,$(FLOW_BUILD)/bank/final.def $(BANK_SHIFT_SDC) flow/write_views.tcl)
+	mkdir -p $$(@D) $(VIEW_LOGS)
+	$$(call view_session,bank,$(VIEW_LOGS),crossing_bank_shift_$(1).lib,write_views.tcl \
+		VIEW_CORNER=shift_$(1) $$(call bank_shift_libraries,$(1)) VIEW_SDC=$(BANK_SHIFT_SDC) VIEW_LIB=$$@)
+
+$(TOP_OUT)/gulch_idb_shift_$(1).lib: $(call content,$(FLOW_BUILD)/$(VIEW_TOP_LEVEL)/final.def $(TOP_SHIFT_SDC) flow/write_views.tcl \
+                                       $(BANK_OUT)/crossing_bank_shift_$(1).lib)
+	mkdir -p $$(@D) $(VIEW_LOGS)
+	$$(call view_session,$(VIEW_TOP_LEVEL),$(VIEW_LOGS),gulch_idb_shift_$(1).lib,write_views.tcl \
+		VIEW_CORNER=shift_$(1) $$(call top_shift_libraries,$(1)) VIEW_SDC=$(TOP_SHIFT_SDC) VIEW_LIB=$$@)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call shift_liberty,$(corner))))
 
 # ----------------------------------------------------------------------------
 # Netlists, parasitics and constraints of both levels
@@ -84,7 +126,7 @@ $(3)/$(2).v $(3)/$(2).supply.v $(3)/$(2).spef &: $(call content,$(FLOW_BUILD)/$(
 	$$(call view_session,$(1),$(VIEW_LOGS),$(2).netlist,handoff_netlist.tcl VIEW_DIR=$(3))
 endef
 $(eval $(call level_views,bank,crossing_bank,$(BANK_OUT)))
-$(eval $(call level_views,top,gulch_idb,$(TOP_OUT)))
+$(eval $(call level_views,$(VIEW_TOP_LEVEL),gulch_idb,$(TOP_OUT)))
 
 # The constraints measure the routed tree and read the sign-off helper, so
 # each mode is written out in a session on the final layout.
@@ -97,9 +139,9 @@ $(3)/$(2).$(4).sdc: $(call content,$(FLOW_BUILD)/$(1)/final.def $(3)/$(2).spef c
 		VIEW_MODE_SDC=$(CURDIR)/constraints/$(2).$(4).sdc VIEW_SDC=$$@)
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call level_sdc,bank,crossing_bank,$(BANK_OUT),$(mode))))
-$(foreach mode,$(VIEW_MODES),$(eval $(call level_sdc,top,gulch_idb,$(TOP_OUT),$(mode))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call level_sdc,$(VIEW_TOP_LEVEL),gulch_idb,$(TOP_OUT),$(mode))))
 
-view_files = $(addprefix $(2)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+view_files = $(addprefix $(2)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _shift_$(corner).lib) \
                                    .v .supply.v .spef $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
 
 views: $(call view_files,crossing_bank,$(BANK_OUT)) $(call view_files,gulch_idb,$(TOP_OUT))
@@ -144,6 +186,23 @@ views-check-top-$(1): views
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call readback_corner,$(corner))))
 
+# The shift views, read as the functional ones are, the bank's with the
+# top's shift constraints
+define readback_shift_corner
+views-check-bank-shift-$(1): views
+	$$(call readback,top,$(BANK_OUT)/readback_shift_$(1).log,readback_netlist.tcl $(AT_TOP) \
+		$$(call top_shift_libraries,$(1)) VIEW_CORNER=shift_$(1) VIEW_FILE=$(TOP_OUT)/gulch_idb.v \
+		VIEW_SPEF=$(TOP_OUT)/gulch_idb.spef VIEW_SDC=$(TOP_OUT)/gulch_idb.shift.sdc,\
+		$$(call read_of,$(BANK_OUT)/crossing_bank.lef) $$(call read_of,$(BANK_OUT)/crossing_bank_shift_$(1).lib) \
+		'VIEW NETLIST gulch_idb' 'VIEW SPEF' 'VIEW SDC')
+
+views-check-top-shift-$(1): views
+	$$(call readback,top,$(TOP_OUT)/readback_shift_$(1).log,readback_liberty.tcl \
+		VIEW_FILE=$(TOP_OUT)/gulch_idb_shift_$(1).lib VIEW_CELL=gulch_idb,\
+		$$(call read_of,$(TOP_OUT)/gulch_idb_shift_$(1).lib) 'VIEW LIBERTY gulch_idb_shift_$(1)/gulch_idb')
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call readback_shift_corner,$(corner))))
+
 # $(1) level folder, $(2) design, $(3) output folder, $(4) settings
 define readback_level
 views-check-$(1)-lef: views
@@ -170,7 +229,8 @@ endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call readback_mode,bank,crossing_bank,$(BANK_OUT),,$(mode))))
 $(foreach mode,$(VIEW_MODES),$(eval $(call readback_mode,top,gulch_idb,$(TOP_OUT),$(AT_TOP),$(mode))))
 
-READBACKS = $(foreach level,bank top,$(addprefix views-check-$(level)-,lef supply $(VIEW_MODES) $(VIEW_CORNERS)))
+READBACKS = $(foreach level,bank top,$(addprefix views-check-$(level)-,lef supply $(VIEW_MODES) $(VIEW_CORNERS) \
+                                                  $(addprefix shift-,$(VIEW_CORNERS))))
 .PHONY: $(READBACKS)
 
 # With several corners in one session the fast view takes the slow corner's
@@ -178,6 +238,8 @@ READBACKS = $(foreach level,bank top,$(addprefix views-check-$(level)-,lef suppl
 # interface are compared between the slow and fast views of each level.
 TOP_ARC_PORTS   = a_tx_tvalid a_crd_valid a_rx_tready b_tx_tvalid b_crd_valid ring_out_valid
 BANK_ARC_PORTS  = a_push_valid a_rec_valid a_flush_idle b_push_valid b_rec_valid
+TOP_SCAN_PORTS  = 'scan_out[0]' 'scan_out[9]' 'scan_out[10]'
+BANK_SCAN_PORTS = 'scan_out[0]' 'scan_out[1]'
 clock_to_output = $(PYTHON) scripts/clock_to_output.py --slow $(1) --fast $(2) $(3)
 
 views-check-arcs: views
@@ -185,8 +247,43 @@ views-check-arcs: views
 		| tee $(TOP_OUT)/clock_to_output.txt
 	set -o pipefail; $(call clock_to_output,$(BANK_OUT)/crossing_bank_slow.lib,$(BANK_OUT)/crossing_bank_fast.lib,$(BANK_ARC_PORTS)) \
 		| tee $(BANK_OUT)/clock_to_output.txt
+	set -o pipefail; $(call clock_to_output,$(TOP_OUT)/gulch_idb_shift_slow.lib,$(TOP_OUT)/gulch_idb_shift_fast.lib,\
+		$(TOP_ARC_PORTS) $(TOP_SCAN_PORTS)) | tee $(TOP_OUT)/clock_to_output_shift.txt
+	set -o pipefail; $(call clock_to_output,$(BANK_OUT)/crossing_bank_shift_slow.lib,$(BANK_OUT)/crossing_bank_shift_fast.lib,\
+		$(BANK_ARC_PORTS) $(BANK_SCAN_PORTS)) | tee $(BANK_OUT)/clock_to_output_shift.txt
 
-views-check: $(READBACKS) views-check-arcs
+# ----------------------------------------------------------------------------
+# Layout read-back
+# ----------------------------------------------------------------------------
+
+# Top cell, outline against the LEF, merged banks, memories without layout,
+# and layers against the platform's KLayout map. The flow's list of cells
+# that may stay empty comes from each level's settings.
+VIEW_LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+gds_allow_empty = $(shell sed -n 's/^export GDS_ALLOW_EMPTY *= *//p' flow/$(1)/config.mk)
+
+# $(1) level folder, $(2) design, $(3) output folder, $(4) GDS, $(5) macros
+# The stream-out writes the DEF's placement blockages (the halos around the
+# memories) on 31/0, which the platform's map does not name. The shapes draw
+# nothing on a mask layer, so the layer is allowed, and no other.
+GDS_BLOCKAGE_LAYER = 31/0
+define gds_check
+$(PYTHON_EXE) scripts/gds_check.py --gds $(4) --lef $(3)/$(2).lef --cell $(2) --tech $(VIEW_LAYER_TECH) \
+	--netlist $(3)/$(2).v --allow-empty '$(call gds_allow_empty,$(1))' --allow-layer $(GDS_BLOCKAGE_LAYER) $(5)
+endef
+BANK_GDS_MACROS = --empty sram_2clk_128x64
+TOP_GDS_MACROS  = --block crossing_bank=$(BANK_OUT)/crossing_bank.gds --empty fakeram7_2048x39
+
+.PHONY: views-check-bank-gds views-check-top-gds
+views-check-bank-gds: views
+	set -o pipefail; $(call gds_check,bank,crossing_bank,$(BANK_OUT),$(BANK_OUT)/crossing_bank.gds,$(BANK_GDS_MACROS)) \
+		| tee $(BANK_OUT)/gds_check.txt
+
+views-check-top-gds: views
+	set -o pipefail; $(call gds_check,top,gulch_idb,$(TOP_OUT),$(TOP_OUT)/gulch_idb.gds,$(TOP_GDS_MACROS)) \
+		| tee $(TOP_OUT)/gds_check.txt
+
+views-check: $(READBACKS) views-check-arcs views-check-bank-gds views-check-top-gds
 
 # ----------------------------------------------------------------------------
 # Bad inputs: every view check must fail on them
@@ -195,8 +292,11 @@ views-check: $(READBACKS) views-check-arcs
 VIEW_CASES      = $(VIEWS)/cases
 
 # A bank timing view cut off in its first pin and read at the top, a fast
-# view that carries the slow figures, and the source constraints, which read
-# the sign-off helper
+# view that carries the slow figures, the source constraints, which read the
+# sign-off helper, and small GDS files written here: a top of the wrong
+# outline with a layer outside the kit, empty banks and no table, a top whose
+# bank is not the bank's GDS and is placed once too few, and the bank's
+# layout handed off as the top
 views-check-bad: views
 	mkdir -p $(VIEW_CASES)/truncated
 	cp tests/cases/views_truncated_liberty/crossing_bank_slow.lib $(BANK_OUT)/crossing_bank.lef $(VIEW_CASES)/truncated/
@@ -209,4 +309,23 @@ views-check-bad: views
 		> $(VIEW_CASES)/clock_to_output_equal.txt
 	grep -q '^CLOCK TO OUTPUT FAIL  a_push_valid: fast view not below slow view' $(VIEW_CASES)/clock_to_output_equal.txt
 	grep -qE '$(MACHINE_READS)' constraints/gulch_idb.func.sdc
-	@echo "VIEW BAD CASES FAIL AS EXPECTED  truncated bank Liberty, fast view with slow figures, SDC that sources"
+	$(PYTHON_EXE) tests/cases/views_bad_gds/make_gds.py --out $(VIEW_CASES)/gds
+	! $(call gds_check,top,gulch_idb,$(TOP_OUT),$(VIEW_CASES)/gds/damaged.gds,$(TOP_GDS_MACROS)) \
+		> $(VIEW_CASES)/gds_damaged.txt
+	grep -qF 'GDS FAIL  gulch_idb: bounding box (0, 0) to (100, 50) um' $(VIEW_CASES)/gds_damaged.txt
+	grep -qF 'GDS FAIL  gulch_idb: die outline on 235/0 is (0, 0) to (100, 50)' $(VIEW_CASES)/gds_damaged.txt
+	grep -qF 'GDS FAIL  gulch_idb: layer 63/0 is not in the platform' $(VIEW_CASES)/gds_damaged.txt
+	grep -qF 'GDS FAIL  gulch_idb: crossing_bank has no layout' $(VIEW_CASES)/gds_damaged.txt
+	grep -qF 'GDS FAIL  gulch_idb: no cell fakeram7_2048x39' $(VIEW_CASES)/gds_damaged.txt
+	! $(call gds_check,top,gulch_idb,$(TOP_OUT),$(VIEW_CASES)/gds/stale_bank.gds,$(TOP_GDS_MACROS)) \
+		> $(VIEW_CASES)/gds_stale_bank.txt
+	grep -qF 'GDS FAIL  gulch_idb: crossing_bank is placed 3 times in gulch_idb, the netlist has 4' \
+		$(VIEW_CASES)/gds_stale_bank.txt
+	grep -qF 'GDS FAIL  gulch_idb: crossing_bank differs from $(BANK_OUT)/crossing_bank.gds' $(VIEW_CASES)/gds_stale_bank.txt
+	grep -qF 'GDS OK    gulch_idb: fakeram7_2048x39 placed 2 times without layout' $(VIEW_CASES)/gds_stale_bank.txt
+	! grep -q 'bounding box\|die outline\|layer map' $(VIEW_CASES)/gds_stale_bank.txt
+	! $(call gds_check,top,gulch_idb,$(TOP_OUT),$(VIEW_CASES)/gds/wrong_level.gds,$(TOP_GDS_MACROS)) \
+		> $(VIEW_CASES)/gds_wrong_level.txt
+	grep -qF 'GDS FAIL  gulch_idb: top cell is crossing_bank, not gulch_idb' $(VIEW_CASES)/gds_wrong_level.txt
+	@echo "VIEW BAD CASES FAIL AS EXPECTED  truncated bank Liberty, fast view with slow figures, SDC that sources," \
+		"damaged GDS, stale bank in the GDS, GDS of the wrong level"

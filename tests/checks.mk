@@ -35,8 +35,11 @@ $(CHECKS)/netlist/$(2).final.v: $(wildcard $(BUILD)/flow/$(1)/final.def)
 		$$(PNR_SHELL) flow/write_netlist.tcl > $$@.log
 endef
 
+# The top's netlist comes from the release's layout, or with
+# CHECK_TOP_LEVEL=eco1 from the first ECO's
+CHECK_TOP_LEVEL ?= top
 $(eval $(call final_netlist,bank,crossing_bank))
-$(eval $(call final_netlist,top,gulch_idb))
+$(eval $(call final_netlist,$(CHECK_TOP_LEVEL),gulch_idb))
 
 $(CHECKS)/netlist/crossing_bank.placed.v: $(call CHECK_RESULTS,bank,crossing_bank)/3_place.odb
 	mkdir -p $(@D)
@@ -166,7 +169,7 @@ flat-timing-placed-%: $(CHECKS)/netlist/crossing_bank.placed.v $(CHECKS)/netlist
 CASE_BANK_NETLIST ?= $(SCAN_BANK_NETLIST)
 CASES             := $(CHECKS)/cases
 
-checks-bad: scan-check-bad x-check-bad flat-timing-bad views-check-bad
+checks-bad: scan-check-bad x-check-bad flat-timing-bad views-check-bad routed-reports-bad
 
 # A chain cut in the middle and two scan inputs swapped
 scan-check-bad: $(CASE_BANK_NETLIST) $(CHECK_CELLS)
