@@ -133,7 +133,7 @@ eco1-signoff:
 	$(MAKE) eco1-views
 	status=0; \
 	signoff run signoff/gulch_idb_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1_full || status=1; \
-	for check in eco1-views-check eco1-checks eco-bench-bad; do \
+	for check in eco1-views-check eco1-checks eco-bench-bad eco-bench-mutant; do \
 		$(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
