@@ -283,7 +283,12 @@ build/views/crossing_bank and build/views/gulch_idb. The chip uses the views of
 gulch_idb, which contain the banks. The bank's views serve hierarchical timing and
 checks, and its functional views are those that the top was laid out and timed with.
 Each view is rebuilt when the content of the final layout that it comes from changes.
-The following table lists the views of a level LEVEL.
+
+From release 1.2 on, the chip takes the top's views from the first ECO's layout
+(``make eco1-views``, in build/views/gulch_idb_eco1) and the bank's views of release
+1.1, which the ECO leaves unchanged. The ECO changes no port, pin, outline or clock
+tree of the top, so the abstract and the pin plan are those of release 1.1. The
+following table lists the views of a level LEVEL, in either folder.
 
 ============================  ==========================================================
 File                          Content and source
