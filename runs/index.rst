@@ -35,6 +35,8 @@ r11     release 1.0         both             as r10                             
 r12     sign-off            crossing_bank    +14.6        0.000     +3.5      0         0     3,360 logic, 20,457 (as r10)
 r12     sign-off            gulch_idb        +36.8        0.000     +8.1      13        0     8,388 logic, 48,632
 r13     release 1.1         both             as r12                                           release bars at both levels
+r14     sign-off            both             as r12                                           release 1.1 rebuilt, same DEF and GDS
+r15     sign-off, ECO       gulch_idb-eco1   +36.4        0.000     +7.5                0     1,272 cells added, 1,020 removed
 ======  ==================  ===============  ===========  ========  ========  ========  ====  ===========================
 
 The records below give cause, fix and figures for each run.
@@ -54,3 +56,5 @@ The records below give cause, fix and figures for each run.
    r11_release_1_0
    r12_scan_links_flat_timing
    r13_release_1_1
+   r14_release_1_1_rebuilt
+   r15_eco1_saturating_counters
