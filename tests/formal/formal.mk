@@ -26,10 +26,10 @@ mutant98-sources:
 	sed '/^  \/\/ Assertions$$/,/^endmodule$$/{/^endmodule$$/!d}' rtl/bank/bank_writer.sv \
 		> $(MUTANT98_WORK)/bank_writer_gold.sv
 	! grep -q 'assert' $(MUTANT98_WORK)/bank_writer_gold.sv
-	patch --quiet --fuzz=0 -o $(MUTANT98_WORK)/bank_writer_gate.sv \
-		$(MUTANT98_WORK)/bank_writer_gold.sv $(MUTANT98_SRC)/mutant98.patch
-	patch --quiet --fuzz=0 -o $(MUTANT98_WORK)/bad/bank_writer_gate.sv \
-		$(MUTANT98_WORK)/bank_writer_gold.sv $(MUTANT98_SRC)/mutant98_bad.patch
+	patch --quiet --fuzz=0 -o - $(MUTANT98_WORK)/bank_writer_gold.sv $(MUTANT98_SRC)/mutant98.patch \
+		> $(MUTANT98_WORK)/bank_writer_gate.sv
+	patch --quiet --fuzz=0 -o - $(MUTANT98_WORK)/bank_writer_gold.sv $(MUTANT98_SRC)/mutant98_bad.patch \
+		> $(MUTANT98_WORK)/bad/bank_writer_gate.sv
 	cp rtl/common/gulch_pkg.sv $(MUTANT98_SRC)/mutant98_miter.sv $(MUTANT98_WORK)/
 	sed 's/^timeout .*/timeout $(FORMAL_LIMIT)/' $(MUTANT98_SRC)/mutant98.sby > $(MUTANT98_WORK)/mutant98.sby
 	grep -q '^timeout $(FORMAL_LIMIT)$$' $(MUTANT98_WORK)/mutant98.sby
