@@ -37,6 +37,9 @@ r12     sign-off            gulch_idb        +36.8        0.000     +8.1      13
 r13     release 1.1         both             as r12                                           release bars at both levels
 r14     sign-off            both             as r12                                           release 1.1 rebuilt, same DEF and GDS
 r15     sign-off, ECO       gulch_idb-eco1   +36.4        0.000     +7.5                0     1,272 cells added, 1,020 removed
+r16     sign-off            crossing_bank    +14.6        0.000     +3.5      0         0     as r12, release bars
+r16     sign-off            gulch_idb        +36.8        0.000     +8.1      13        0     as r12, same DEF and GDS
+r16     release 1.2         gulch_idb-eco1   +36.4        0.000     +7.5                0     8,407 logic, 48,884, release bars
 ======  ==================  ===============  ===========  ========  ========  ========  ====  ===========================
 
 The records below give cause, fix and figures for each run.
@@ -58,3 +61,4 @@ The records below give cause, fix and figures for each run.
    r13_release_1_1
    r14_release_1_1_rebuilt
    r15_eco1_saturating_counters
+   r16_release_1_2

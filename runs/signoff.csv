@@ -31,3 +31,19 @@ gulch_idb,setup_slack_ns,0.036812
 gulch_idb,synth_cells,31609
 gulch_idb,timed_endpoints,55257
 gulch_idb,wire_length_um,966917
+gulch_idb-eco1,bench_a_burst_gbps,140.81
+gulch_idb-eco1,bench_ab_gbps,128
+gulch_idb-eco1,bench_ba_gbps,127.97
+gulch_idb-eco1,cell_area_um2,8406.65
+gulch_idb-eco1,core_area_um2,96836.9
+gulch_idb-eco1,die_area_um2,98994.7
+gulch_idb-eco1,excepted_endpoints,4016
+gulch_idb-eco1,exceptions,30
+gulch_idb-eco1,hold_slack_ns,0.007531
+gulch_idb-eco1,max_delays_ns,6.909
+gulch_idb-eco1,period_ns,0.909
+gulch_idb-eco1,power_mw,208.649
+gulch_idb-eco1,setup_slack_ns,0.036376
+gulch_idb-eco1,synth_cells,31637
+gulch_idb-eco1,timed_endpoints,55257
+gulch_idb-eco1,wire_length_um,976295
