@@ -15,6 +15,7 @@ package gulch_tb_pkg;
   localparam logic [31:0] ID_VALUE   = 32'h47494442;
   localparam int          AGG_RESET  = 512;
   localparam int          WALK       = 2048;
+  localparam int          DROPS_MAX  = 65535;
 
   // register map
   localparam logic [15:0] REG_ID        = 16'h0000;
@@ -848,8 +849,11 @@ package gulch_tb_pkg;
       required_pending[1] = 0;
     endfunction
 
+    // counters stop at 0xFFFF
     function int counter_expected(int dir, int cause);
-      return (drops_expected[dir][cause] + optional_missed[dir][cause]) % 65536;
+      int count;
+      count = drops_expected[dir][cause] + optional_missed[dir][cause];
+      return (count > DROPS_MAX) ? DROPS_MAX : count;
     endfunction
   endclass
 
