@@ -11,7 +11,7 @@ LEVELS      := crossing_bank gulch_idb
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all lib check-cells synth place model bench early ci signoff eco1-signoff views clean
+.PHONY: all lib check-cells synth place model bench early ci signoff views clean
 
 all: place
 
@@ -64,17 +64,15 @@ check-cells: $(BUILD)/lib/approved_cells.txt
 # Tool-specific rules (synthesis, layout, equivalence)
 # ----------------------------------------------------------------------------
 
-include eco/eco.mk
 include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
--include flow/eco1/eco1.mk
 -include flow/stage_cells.mk
 -include flow/views.mk
 -include model/model.mk
 -include tests/checks.mk
 -include tools/checks_tools.mk
--include tools/eco_bench.mk
+-include tools/saturation_bench.mk
 -include tests/formal/formal.mk
 
 # The model checker comes from Debian's packages
@@ -119,21 +117,7 @@ signoff:
 	signoff run signoff/crossing_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bank_full || status=1; \
 	signoff run signoff/gulch_idb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full || status=1; \
 	for check in check-cells views-check flat-timing scan-check x-check checks-bad formal-mutant98 \
-		formal-mutant98-bad release-check release-check-bad; do \
-		$(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
-	done; \
-	$(MAKE) eco1-signoff || status=1; \
-	exit $$status
-
-# The first ECO on the routed top of release 1.1, with the bank's views of
-# that release, then its own checks
-eco1-signoff:
-	$(MAKE) synth-eco1
-	$(MAKE) ROUTE_THREADS=$(LAYOUT_THREADS) eco1 eco1-cell-use eco1-picture
-	$(MAKE) eco1-views
-	status=0; \
-	signoff run signoff/gulch_idb_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1_full || status=1; \
-	for check in eco1-views-check eco1-checks eco-bench-bad eco-bench-mutant; do \
+		formal-mutant98-bad saturation-bench saturation-bench-bad saturation-bench-mutant; do \
 		$(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -4,9 +4,6 @@
 
 VIEWS          := $(abspath $(BUILD))/views
 BANK_OUT       := $(VIEWS)/crossing_bank
-# The top's views come from the release's layout, or with VIEW_TOP_LEVEL=eco1
-# and TOP_OUT=$(VIEWS)/gulch_idb_eco1 from the first ECO's
-VIEW_TOP_LEVEL ?= top
 TOP_OUT        ?= $(VIEWS)/gulch_idb
 VIEW_LOGS      := $(VIEWS)/logs
 VIEW_CORNERS   := slow typical fast
@@ -49,13 +46,13 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call bank_liberty,$(corner))))
 # ----------------------------------------------------------------------------
 
 # The flow's GDS has the banks merged in
-$(TOP_OUT)/gulch_idb.gds: $(call content,$(FLOW_BUILD)/$(VIEW_TOP_LEVEL)/final.gds)
+$(TOP_OUT)/gulch_idb.gds: $(call content,$(FLOW_BUILD)/top/final.gds)
 	mkdir -p $(@D)
-	cp $(FLOW_BUILD)/$(VIEW_TOP_LEVEL)/final.gds $@
+	cp $(FLOW_BUILD)/top/final.gds $@
 
-$(TOP_OUT)/gulch_idb.lef: $(call content,$(FLOW_BUILD)/$(VIEW_TOP_LEVEL)/final.def flow/write_abstract.tcl)
+$(TOP_OUT)/gulch_idb.lef: $(call content,$(FLOW_BUILD)/top/final.def flow/write_abstract.tcl)
 	mkdir -p $(@D) $(VIEW_LOGS)
-	STAGE_ODB=$(call flow_results,$(VIEW_TOP_LEVEL),gulch_idb)/6_final.odb STAGE_LEF=$@ \
+	STAGE_ODB=$(call flow_results,top,gulch_idb)/6_final.odb STAGE_LEF=$@ \
 		$(PNR_SHELL) $(CURDIR)/flow/write_abstract.tcl > $(VIEW_LOGS)/gulch_idb.lef.log
 
 # Timing views, one corner a session, from constraints without the driving
@@ -68,10 +65,10 @@ $(TOP_VIEW_SDC): $(call content,$(TOP_SDC))
 	grep -v set_driving_cell $(TOP_SDC) > $@
 
 define top_liberty
-$(TOP_OUT)/gulch_idb_$(1).lib: $(call content,$(FLOW_BUILD)/$(VIEW_TOP_LEVEL)/final.def $(TOP_VIEW_SDC) flow/write_views.tcl \
+$(TOP_OUT)/gulch_idb_$(1).lib: $(call content,$(FLOW_BUILD)/top/final.def $(TOP_VIEW_SDC) flow/write_views.tcl \
                                  $(FLOW_BUILD)/bank/crossing_bank_$(1).lib)
 	mkdir -p $$(@D) $(VIEW_LOGS)
-	$$(call view_session,$(VIEW_TOP_LEVEL),$(VIEW_LOGS),gulch_idb_$(1).lib,write_views.tcl \
+	$$(call view_session,top,$(VIEW_LOGS),gulch_idb_$(1).lib,write_views.tcl \
 		VIEW_CORNER=$(1) VIEW_SDC=$(TOP_VIEW_SDC) VIEW_LIB=$$@ $(if $(filter typical,$(1)),$$(TOP_TYPICAL)))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_liberty,$(corner))))
@@ -107,10 +104,10 @@ $(BANK_OUT)/crossing_bank_shift_$(1).lib: $(call content,$(FLOW_BUILD)/bank/fina
 	$$(call view_session,bank,$(VIEW_LOGS),crossing_bank_shift_$(1).lib,write_views.tcl \
 		VIEW_CORNER=shift_$(1) $$(call bank_shift_libraries,$(1)) VIEW_SDC=$(BANK_SHIFT_SDC) VIEW_LIB=$$@)
 
-$(TOP_OUT)/gulch_idb_shift_$(1).lib: $(call content,$(FLOW_BUILD)/$(VIEW_TOP_LEVEL)/final.def $(TOP_SHIFT_SDC) flow/write_views.tcl \
+$(TOP_OUT)/gulch_idb_shift_$(1).lib: $(call content,$(FLOW_BUILD)/top/final.def $(TOP_SHIFT_SDC) flow/write_views.tcl \
                                        $(BANK_OUT)/crossing_bank_shift_$(1).lib)
 	mkdir -p $$(@D) $(VIEW_LOGS)
-	$$(call view_session,$(VIEW_TOP_LEVEL),$(VIEW_LOGS),gulch_idb_shift_$(1).lib,write_views.tcl \
+	$$(call view_session,top,$(VIEW_LOGS),gulch_idb_shift_$(1).lib,write_views.tcl \
 		VIEW_CORNER=shift_$(1) $$(call top_shift_libraries,$(1)) VIEW_SDC=$(TOP_SHIFT_SDC) VIEW_LIB=$$@)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call shift_liberty,$(corner))))
@@ -126,7 +123,7 @@ $(3)/$(2).v $(3)/$(2).supply.v $(3)/$(2).spef &: $(call content,$(FLOW_BUILD)/$(
 	$$(call view_session,$(1),$(VIEW_LOGS),$(2).netlist,handoff_netlist.tcl VIEW_DIR=$(3))
 endef
 $(eval $(call level_views,bank,crossing_bank,$(BANK_OUT)))
-$(eval $(call level_views,$(VIEW_TOP_LEVEL),gulch_idb,$(TOP_OUT)))
+$(eval $(call level_views,top,gulch_idb,$(TOP_OUT)))
 
 # The constraints measure the routed tree and read the sign-off helper, so
 # each mode is written out in a session on the final layout.
@@ -139,7 +136,7 @@ $(3)/$(2).$(4).sdc: $(call content,$(FLOW_BUILD)/$(1)/final.def $(3)/$(2).spef c
 		VIEW_MODE_SDC=$(CURDIR)/constraints/$(2).$(4).sdc VIEW_SDC=$$@)
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call level_sdc,bank,crossing_bank,$(BANK_OUT),$(mode))))
-$(foreach mode,$(VIEW_MODES),$(eval $(call level_sdc,$(VIEW_TOP_LEVEL),gulch_idb,$(TOP_OUT),$(mode))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call level_sdc,top,gulch_idb,$(TOP_OUT),$(mode))))
 
 view_files = $(addprefix $(2)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _shift_$(corner).lib) \
                                    .v .supply.v .spef $(foreach mode,$(VIEW_MODES),.$(mode).sdc))

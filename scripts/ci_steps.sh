@@ -54,15 +54,13 @@ count_step() {
   fi
 }
 
-# function and lock, the first ECO's bench on its patched copy
-step lib          make lib check-cells eco1-src
+# function and lock
+step lib          make lib check-cells
 background_step bench_top  signoff_step "$BUILD/signoff/ci_bench_gulch_idb" signoff/gulch_idb.toml --only lock,design,bench,coverage,mutants -j 6
 background_step bench_bank signoff_step "$BUILD/signoff/ci_bench_crossing_bank" signoff/crossing_bank.toml --only lock,design,bench,coverage,mutants -j 6
-background_step bench_eco1 signoff_step "$BUILD/signoff/ci_bench_gulch_idb_eco1" signoff/gulch_idb_eco1.toml --only lock,design,bench -j 2
 wait
 count_step bench_top
 count_step bench_bank
-count_step bench_eco1
 
 # synthesis, the bank through global placement with the floorplan checks and
 # the early sign-off of both levels, and equivalence of the placed netlist

@@ -35,11 +35,8 @@ $(CHECKS)/netlist/$(2).final.v: $(wildcard $(BUILD)/flow/$(1)/final.def)
 		$$(PNR_SHELL) flow/write_netlist.tcl > $$@.log
 endef
 
-# The top's netlist comes from the release's layout, or with
-# CHECK_TOP_LEVEL=eco1 from the first ECO's
-CHECK_TOP_LEVEL ?= top
 $(eval $(call final_netlist,bank,crossing_bank))
-$(eval $(call final_netlist,$(CHECK_TOP_LEVEL),gulch_idb))
+$(eval $(call final_netlist,top,gulch_idb))
 
 $(CHECKS)/netlist/crossing_bank.placed.v: $(call CHECK_RESULTS,bank,crossing_bank)/3_place.odb
 	mkdir -p $(@D)
