@@ -15,6 +15,3 @@ PNR_FLOW_VARS   := OPENROAD_EXE=$(PNR_EXE) PNR_CTS_TCL=$(CURDIR)/tools/pnr_cts.t
 # Settings that the router keeps in the design database, set once after the
 # floorplan (see pnr_setup.tcl)
 PNR_FLOW_VARS   += PNR_SETUP_TCL=$(CURDIR)/tools/pnr_setup.tcl
-
-# Repair options of the functional ECO (see pnr_eco.tcl)
-PNR_FLOW_VARS   += PNR_ECO_TCL=$(CURDIR)/tools/pnr_eco.tcl

@@ -29,21 +29,21 @@ APPROVED       := $(LIB_DIR)/approved_cells.txt
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# synth_level TOP,SDC,SOURCES,MACRO_LIBS,MACRO_NAMES[,OUT_DIR]
+# synth_level TOP,SDC,SOURCES,MACRO_LIBS,MACRO_NAMES
 define synth_level
-$(or $(6),$(SYNTH_DIR)/$(1))/synth.v: $(call content,$(3) $(2) tools/synth.tcl $(DONT_USE) $(APPROVED) $(4) \
+$(SYNTH_DIR)/$(1)/synth.v: $(call content,$(3) $(2) tools/synth.tcl $(DONT_USE) $(APPROVED) $(4) \
                           scripts/icg_test_enable.py scripts/cell_use.py)
-	@mkdir -p $(or $(6),$(SYNTH_DIR)/$(1))
-	printf '%s\n' $(abspath $(3)) > $(or $(6),$(SYNTH_DIR)/$(1))/files.txt
-	set -o pipefail; $(SYNTH_EXE) --run-record $(or $(6),$(SYNTH_DIR)/$(1))/run_record.txt tools/synth.tcl \
-	    $(1) $(or $(6),$(SYNTH_DIR)/$(1)) $(2) $(or $(6),$(SYNTH_DIR)/$(1))/files.txt $(DONT_USE) "$(4)" \
-	    2>&1 | tee $(or $(6),$(SYNTH_DIR)/$(1))/synth.log
-	mv $(or $(6),$(SYNTH_DIR)/$(1))/synth.v $(or $(6),$(SYNTH_DIR)/$(1))/synth_tied.v
-	python3 scripts/icg_test_enable.py --netlist $(or $(6),$(SYNTH_DIR)/$(1))/synth_tied.v \
-	    --out $(or $(6),$(SYNTH_DIR)/$(1))/synth.v
-	set -o pipefail; python3 scripts/cell_use.py --netlist $(or $(6),$(SYNTH_DIR)/$(1))/synth.v --top $(1) \
+	@mkdir -p $(SYNTH_DIR)/$(1)
+	printf '%s\n' $(abspath $(3)) > $(SYNTH_DIR)/$(1)/files.txt
+	set -o pipefail; $(SYNTH_EXE) --run-record $(SYNTH_DIR)/$(1)/run_record.txt tools/synth.tcl \
+	    $(1) $(SYNTH_DIR)/$(1) $(2) $(SYNTH_DIR)/$(1)/files.txt $(DONT_USE) "$(4)" \
+	    2>&1 | tee $(SYNTH_DIR)/$(1)/synth.log
+	mv $(SYNTH_DIR)/$(1)/synth.v $(SYNTH_DIR)/$(1)/synth_tied.v
+	python3 scripts/icg_test_enable.py --netlist $(SYNTH_DIR)/$(1)/synth_tied.v \
+	    --out $(SYNTH_DIR)/$(1)/synth.v
+	set -o pipefail; python3 scripts/cell_use.py --netlist $(SYNTH_DIR)/$(1)/synth.v --top $(1) \
 	    --approved $(APPROVED) $(addprefix --macro ,$(5)) \
-	    --json $(or $(6),$(SYNTH_DIR)/$(1))/cell_use.json | tee $(or $(6),$(SYNTH_DIR)/$(1))/cell_use.txt
+	    --json $(SYNTH_DIR)/$(1)/cell_use.json | tee $(SYNTH_DIR)/$(1)/cell_use.txt
 endef
 
 $(eval $(call synth_level,crossing_bank,constraints/crossing_bank.func.sdc,$(BANK_RTL),$(SRAM_LIB),sram_2clk_128x64))
@@ -55,12 +55,6 @@ $(LIB_DIR)/crossing_bank.ports.json: $(call content,$(BANK_RTL))
 	$(SYNTH_EXE) ports --top crossing_bank -o $@ $(BANK_RTL)
 
 synth: $(SYNTH_DIR)/crossing_bank/synth.v $(SYNTH_DIR)/gulch_idb/synth.v
-
-# First ECO: the patched top, built with the release's settings
-ECO1_TOP_RTL   := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL))
-$(eval $(call synth_level,gulch_idb,constraints/gulch_idb.func.sdc,$(ECO1_TOP_RTL),$(TABLE_LIB) $(BANK_STUB_LIB),fakeram7_2048x39 crossing_bank,$(ECO1_DIR)/synth))
-
-synth-eco1: $(ECO1_DIR)/synth/synth.v
 
 # Cell counts at other sizes: the top's default stays, the override is for
 # the count only.
@@ -83,7 +77,7 @@ equiv-bank: $(SYNTH_DIR)/crossing_bank/synth.v tools/equiv.sh
 	tools/equiv.sh crossing_bank $(SYNTH_DIR)/crossing_bank $(EQUIV_DIR)/crossing_bank \
 	    "$(SRAM_LIB)" $(BANK_RTL)
 
-.PHONY: synth synth-eco1 synth-paths equiv-bank
+.PHONY: synth synth-paths equiv-bank
 
 # ----------------------------------------------------------------------------
 # Equivalence of the bank's globally placed netlist with its RTL
