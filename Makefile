@@ -22,19 +22,35 @@ all: place
 # input gets a SHA-256 stamp that is rewritten only when the input's content
 # differs from the stamp; make looks at the stamp's date after that, so a
 # checkout, a copy or a stage that writes the same file again redoes nothing.
+#
+# A stamp holds the digest alone. It is named by the input's path below the
+# build folder (stamp/build), below the project's root (stamp/project), or
+# for an input outside both, such as the platform's files, by its absolute
+# path (stamp/abs). A checkout elsewhere that builds in the same folder,
+# named directly or through a link, so finds the same stamps.
 STAMPS      := $(BUILD)/stamp
-content      = $(foreach f,$(1),$(if $(filter /%,$(f)),$(STAMPS)/abs$(f).sha256,$(STAMPS)/$(f).sha256))
-define stamp_recipe
-	@mkdir -p $(@D)
-	@sha256sum $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+BUILD_ROOTS := $(abspath $(BUILD)) $(realpath $(BUILD))
+
+# $(1) stamp folder, $(2) absolute path, $(3) folders it may lie below
+stamp_below  = $(firstword $(foreach root,$(3),$(if $(filter $(root)/%,$(2)),$(1)/$(patsubst $(root)/%,%,$(2)))))
+stamp_key    = $(or $(call stamp_below,build,$(1),$(BUILD_ROOTS)),$(call stamp_below,project,$(1),$(CURDIR)),abs$(1))
+
+# Each stamp gets its rule on first use, with the input as the caller names
+# it, so that make still builds a generated input before its stamp. The same
+# input named another way only adds a prerequisite.
+# $(1) input, $(2) key
+define stamp_rule
+$(STAMPS)/$(2).sha256: $(1) FORCE
+	@mkdir -p $$(@D)
+	@digest=$$$$(sha256sum < $$<) && echo "$$$${digest%% *}" > $$@.new \
+		&& { cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@; }
 endef
+stamp_of     = $(if $(filter $(1),$(stamp_inputs.$(2))),,$(if $(stamp_inputs.$(2)),$(eval $(STAMPS)/$(2).sha256: $(1)),\
+                   $(eval $(call stamp_rule,$(1),$(2))))$(eval stamp_inputs.$(2) += $(1)))$(STAMPS)/$(2).sha256
+content      = $(foreach f,$(1),$(call stamp_of,$(f),$(call stamp_key,$(abspath $(f)))))
 
 .PHONY: FORCE
 FORCE:
-$(STAMPS)/abs/%.sha256: /% FORCE
-	$(stamp_recipe)
-$(STAMPS)/%.sha256: % FORCE
-	$(stamp_recipe)
 
 # ----------------------------------------------------------------------------
 # Approved cell list and the buffer macro's views
