@@ -1,42 +1,34 @@
 // ============================================================================
-// saturation_tb.sv  Directed saturation bench of the 14 drop counters
+// saturation_tb.sv  Drop counters driven past saturation
 // ============================================================================
-// Interface specification (doc/interface.rst): section 5 (causes 0 to 6, one
-// 16-bit counter per cause and direction, stops at 0xFFFF from release 1.2 on
-// and holds until the reset of its domain), 9.1 to 9.3 (ring frames, remote
-// reads through STATUS and RDATA, counters at 0x4810 + c in domain A for AB
-// and 0x8810 + c in domain B for BA, unused bits read 0) and 10.2 (a domain's
-// reset clears its own drop counters).
-//
-// Level: the whole gulch_idb, read over the register ring as software reads.
-// What is driven: the drop inputs of each direction's credit_return instance
-// (u_side_a.u_credit for AB, u_side_b.u_credit for BA), forced from this
-// bench at one drop per cycle of the domain's clock:
-//   cause 0        hec_drop                        (the ingress's HEC strobe)
-//   causes 1, 2, 4 drop_push with drop_cause = c   (the top drop FIFO)
-//   causes 3, 5, 6 rec_valid of one bank with its record cause
-//                  (bank drop records, as the banks send them; count 0, so
-//                  the aggregate count is left alone, and rec_credit is held
-//                  at 0 so the bank sees no credit it did not lend)
-// Nothing enters through the AXI streams. The forces hold only while a
-// direction is driven; the pins of the ports and the ring stay real.
-//
-// Per counter: 0 at the start, 0xFFFE after 65,534 drops, 0xFFFF after
-// 65,535, still 0xFFFF after 16 more, the direction's other counters
-// unchanged. Then every counter reads 0xFFFF; the reset of domain A clears
-// the 7 AB counters and leaves the 7 BA counters at 0xFFFF; 3 drops of each
-// cause count again; the reset of domain B clears the BA counters and leaves
-// the AB counters at 3.
-//
-// Closing line: SATURATION PASS, or SATURATION FAIL naming the counters that
-// failed. Every failed check is a $error, so the simulator exits 1.
 
 `timescale 1ns/1ps
+
+module saturation_clock #(
+  parameter real START = 0.0,
+  parameter real HIGH  = 0.5,
+  parameter real LOW   = 0.5
+) (
+  output logic clk
+);
+
+  initial begin
+    clk = 1'b0;
+    #(START);
+    forever begin
+      clk = 1'b1;
+      #(HIGH);
+      clk = 1'b0;
+      #(LOW);
+    end
+  end
+
+endmodule
 
 module saturation_tb;
 
   // ==========================================================================
-  // Specification constants
+  // Registers and causes
   // ==========================================================================
 
   localparam logic [7:0]  NODE_ID    = 8'h1D;
@@ -45,16 +37,15 @@ module saturation_tb;
   localparam logic [15:0] REG_RDATA  = 16'h0002;
   localparam logic [31:0] ID_VALUE   = 32'h4749_4442;
 
-  localparam int AB = 0;
-  localparam int BA = 1;
+  localparam int AB     = 0;
+  localparam int BA     = 1;
   localparam int CAUSES = 7;
 
-  localparam int LIMIT      = 65535;   // 0xFFFF
-  localparam int PAST       = 16;      // drops after the limit
-  localparam int AGAIN      = 3;       // drops after the resets
+  localparam int LIMIT = 65535;
+  localparam int PAST  = 16;
+  localparam int AGAIN = 3;
 
-  // counter reads of a whole run: 14 at power-on, 9 a counter while driven, 14 when all are saturated, then
-  // 14 + 7 after the reset of domain A and 14 + 7 after that of B
+  // 14 at power-on, 9 a counter while driven, 14 saturated, 21 after each domain's reset
   localparam int READS = 14 + 2 * CAUSES * 9 + 14 + 2 * (14 + CAUSES);
 
   localparam string DIR_NAME [2] = '{"AB", "BA"};
@@ -66,50 +57,39 @@ module saturation_tb;
   endfunction
 
   // ==========================================================================
-  // Clocks and resets (periods of the specification: 1.1 GHz, 1.0 GHz, 200 MHz)
+  // Clocks and design
   // ==========================================================================
 
-  localparam real PERIOD_A   = 0.909;
-  localparam real PERIOD_B   = 1.0;
-  localparam real PERIOD_CFG = 5.0;
+  logic        clk_a;
+  logic        clk_b;
+  logic        clk_cfg;
+  logic        rst_a_n       = 1'b0;
+  logic        rst_b_n       = 1'b0;
+  logic        rst_cfg_n     = 1'b0;
+  logic        ring_in_valid = 1'b0;
+  logic        ring_in_first = 1'b0;
+  logic [31:0] ring_in_data  = '0;
+  logic        ring_out_valid;
+  logic        ring_out_first;
+  logic [31:0] ring_out_data;
+  logic        a_rx_tready;
+  logic        b_rx_tready;
 
-  logic clk_a     = 1'b0;
-  logic clk_b     = 1'b0;
-  logic clk_cfg   = 1'b0;
-  logic rst_a_n   = 1'b0;
-  logic rst_b_n   = 1'b0;
-  logic rst_cfg_n = 1'b0;
+  // Half periods are whole picoseconds, so 0.909 ns stays exact
+  saturation_clock #(.START (0.013), .HIGH (0.454), .LOW (0.455)) u_clock_a   (.clk (clk_a));
+  saturation_clock #(.START (0.377), .HIGH (0.5),   .LOW (0.5))   u_clock_b   (.clk (clk_b));
+  saturation_clock #(.START (1.111), .HIGH (2.5),   .LOW (2.5))   u_clock_cfg (.clk (clk_cfg));
 
-  // half periods in whole picoseconds, so each period is exact
-  initial begin
-    #0.013;
-    forever begin
-      clk_a = 1'b1;
-      #0.454;
-      clk_a = 1'b0;
-      #0.455;
-    end
-  end
-
-  initial begin
-    #0.377;
-    forever begin
-      clk_b = 1'b1;
-      #(PERIOD_B / 2.0);
-      clk_b = 1'b0;
-      #(PERIOD_B / 2.0);
-    end
-  end
-
-  initial begin
-    #1.111;
-    forever begin
-      clk_cfg = 1'b1;
-      #(PERIOD_CFG / 2.0);
-      clk_cfg = 1'b0;
-      #(PERIOD_CFG / 2.0);
-    end
-  end
+  gulch_idb dut (
+    .*,
+    .a_rx_tdata ('0), .a_rx_tkeep ('0), .a_rx_tlast (1'b0), .a_rx_tvalid (1'b0), .a_tx_tready (1'b1),
+    .a_time ('0), .a_tx_tdata (), .a_tx_tkeep (), .a_tx_tlast (), .a_tx_tvalid (),
+    .a_crd_valid (), .a_crd_hopid (), .a_crd_count (),
+    .b_rx_tdata ('0), .b_rx_tkeep ('0), .b_rx_tlast (1'b0), .b_rx_tvalid (1'b0), .b_tx_tready (1'b1),
+    .b_time ('0), .b_tx_tdata (), .b_tx_tkeep (), .b_tx_tlast (), .b_tx_tvalid (),
+    .b_crd_valid (), .b_crd_hopid (), .b_crd_count (),
+    .scan_en (1'b0), .scan_mode (1'b0), .scan_in ('0), .scan_out ()
+  );
 
   task automatic domain_edges(input int dir, input int count);
     repeat (count) begin
@@ -117,66 +97,6 @@ module saturation_tb;
       else @(posedge clk_b);
     end
   endtask
-
-  // ==========================================================================
-  // Design under test, streams idle
-  // ==========================================================================
-
-  logic        ring_in_valid = 1'b0;
-  logic        ring_in_first = 1'b0;
-  logic [31:0] ring_in_data  = '0;
-  wire         ring_out_valid;
-  wire         ring_out_first;
-  wire  [31:0] ring_out_data;
-  wire         a_rx_tready;
-  wire         b_rx_tready;
-
-  gulch_idb dut (
-    .clk_a          (clk_a),
-    .rst_a_n        (rst_a_n),
-    .a_rx_tdata     (128'd0),
-    .a_rx_tkeep     (16'd0),
-    .a_rx_tlast     (1'b0),
-    .a_rx_tvalid    (1'b0),
-    .a_rx_tready    (a_rx_tready),
-    .a_tx_tdata     (),
-    .a_tx_tkeep     (),
-    .a_tx_tlast     (),
-    .a_tx_tvalid    (),
-    .a_tx_tready    (1'b1),
-    .a_crd_valid    (),
-    .a_crd_hopid    (),
-    .a_crd_count    (),
-    .a_time         (64'd0),
-    .clk_b          (clk_b),
-    .rst_b_n        (rst_b_n),
-    .b_rx_tdata     (128'd0),
-    .b_rx_tkeep     (16'd0),
-    .b_rx_tlast     (1'b0),
-    .b_rx_tvalid    (1'b0),
-    .b_rx_tready    (b_rx_tready),
-    .b_tx_tdata     (),
-    .b_tx_tkeep     (),
-    .b_tx_tlast     (),
-    .b_tx_tvalid    (),
-    .b_tx_tready    (1'b1),
-    .b_crd_valid    (),
-    .b_crd_hopid    (),
-    .b_crd_count    (),
-    .b_time         (64'd0),
-    .clk_cfg        (clk_cfg),
-    .rst_cfg_n      (rst_cfg_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_first  (ring_in_first),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_first (ring_out_first),
-    .ring_out_data  (ring_out_data),
-    .scan_en        (1'b0),
-    .scan_mode      (1'b0),
-    .scan_in        (11'd0),
-    .scan_out       ()
-  );
 
   // ==========================================================================
   // Results
@@ -192,11 +112,10 @@ module saturation_tb;
   endtask
 
   // ==========================================================================
-  // Register ring master (section 9)
+  // Ring master
   // ==========================================================================
-  // Ring inputs change 100 ps after a clk_cfg edge. Only this bench's frames
-  // are on the ring, so the data word that follows a command word on
-  // ring_out is the reply of the frame in flight.
+  // Only this bench's frames are on the ring, so the data word behind a
+  // command word on ring_out is the reply of the frame in flight.
 
   logic [31:0] ring_reply [$];
   bit          ring_after_command;
@@ -215,12 +134,11 @@ module saturation_tb;
     return {NODE_ID, write, 7'd0, address};
   endfunction
 
+  // Ring inputs change 100 ps after the edge, so the node takes each word at the next one
   task automatic ring_word(input bit valid, input bit first, input logic [31:0] data);
     @(posedge clk_cfg);
     #0.1;
-    ring_in_valid = valid;
-    ring_in_first = first;
-    ring_in_data  = data;
+    {ring_in_valid, ring_in_first, ring_in_data} = {valid, first, data};
   endtask
 
   task automatic frame(input logic [31:0] command, input logic [31:0] data, output logic [31:0] reply);
@@ -238,7 +156,7 @@ module saturation_tb;
     end
   endtask
 
-  // remote read: command, STATUS polled until done or error, RDATA, STATUS cleared
+  // command, STATUS until done or error, RDATA, STATUS cleared
   task automatic remote_read(input logic [15:0] address, output logic [31:0] value, output bit error);
     logic [31:0] status;
     logic [31:0] unused;
@@ -282,16 +200,15 @@ module saturation_tb;
   endtask
 
   // ==========================================================================
-  // Drop drive at the credit_return instances
+  // Drops at the credit return
   // ==========================================================================
 
-  logic       drv_hec       [2] = '{1'b0, 1'b0};
-  logic       drv_push      [2] = '{1'b0, 1'b0};
-  logic [2:0] drv_cause     [2] = '{3'd0, 3'd0};
-  logic [3:0] drv_rec_valid [2] = '{4'd0, 4'd0};
-  logic [1:0] drv_rec_cause [2] = '{2'd0, 2'd0};
+  logic       drive_hec       [2] = '{1'b0, 1'b0};
+  logic       drive_push      [2] = '{1'b0, 1'b0};
+  logic [2:0] drive_cause     [2] = '{3'd0, 3'd0};
+  logic [3:0] drive_rec_valid [2] = '{4'd0, 4'd0};
+  logic [1:0] drive_rec_cause [2] = '{2'd0, 2'd0};
 
-  // the bank record cause of causes 3, 5 and 6, and the bank that carries it
   function automatic logic [1:0] record_cause(input int cause);
     case (cause)
       3:       return gulch_pkg::REC_MALFORMED;
@@ -304,14 +221,16 @@ module saturation_tb;
     return (cause == 3) ? 1 : (cause == 5) ? 2 : 3;
   endfunction
 
+  // Bank records carry a count of 0, so the aggregate count is left alone,
+  // and rec_credit is held at 0, so no bank is credited for a record it never sent.
   `define SATURATION_FORCE(SIDE, D) \
-    force dut.SIDE.u_credit.hec_drop   = drv_hec[D]; \
-    force dut.SIDE.u_credit.drop_push  = drv_push[D]; \
-    force dut.SIDE.u_credit.drop_cause = drv_cause[D]; \
+    force dut.SIDE.u_credit.hec_drop   = drive_hec[D]; \
+    force dut.SIDE.u_credit.drop_push  = drive_push[D]; \
+    force dut.SIDE.u_credit.drop_cause = drive_cause[D]; \
     force dut.SIDE.u_credit.drop_hopid = 11'h123; \
     force dut.SIDE.u_credit.drop_size  = 5'd1; \
-    force dut.SIDE.u_credit.rec_valid  = drv_rec_valid[D]; \
-    force dut.SIDE.u_credit.rec_cause  = {4{drv_rec_cause[D]}}; \
+    force dut.SIDE.u_credit.rec_valid  = drive_rec_valid[D]; \
+    force dut.SIDE.u_credit.rec_cause  = {4{drive_rec_cause[D]}}; \
     force dut.SIDE.u_credit.rec_hopid  = {4{11'h123}}; \
     force dut.SIDE.u_credit.rec_count  = '0; \
     force dut.SIDE.u_credit.rec_credit = '0;
@@ -329,11 +248,11 @@ module saturation_tb;
     release dut.SIDE.u_credit.rec_credit;
 
   task automatic idle(input int dir);
-    drv_hec[dir]       = 1'b0;
-    drv_push[dir]      = 1'b0;
-    drv_cause[dir]     = 3'd0;
-    drv_rec_valid[dir] = 4'd0;
-    drv_rec_cause[dir] = 2'd0;
+    drive_hec[dir]       = 1'b0;
+    drive_push[dir]      = 1'b0;
+    drive_cause[dir]     = 3'd0;
+    drive_rec_valid[dir] = 4'd0;
+    drive_rec_cause[dir] = 2'd0;
   endtask
 
   task automatic take_inputs(input int dir);
@@ -346,7 +265,8 @@ module saturation_tb;
     domain_edges(dir, 2);
   endtask
 
-  // idle for a few edges first, so the released variables hold idle values
+  // A variable released in the time step its forced value changed keeps the
+  // old value, so the inputs sit idle for a few edges before the release.
   task automatic give_back_inputs(input int dir);
     idle(dir);
     domain_edges(dir, 4);
@@ -358,38 +278,36 @@ module saturation_tb;
     domain_edges(dir, 2);
   endtask
 
-  // exactly `count` rising edges of the domain's clock see one drop of the cause
+  // exactly count rising edges see a drop
   task automatic drops(input int dir, input int cause, input int count);
     if (count <= 0) return;
     domain_edges(dir, 1);
     #0.1;
     case (cause)
-      0: drv_hec[dir] = 1'b1;
+      0: drive_hec[dir] = 1'b1;
       1, 2, 4: begin
-        drv_push[dir]  = 1'b1;
-        drv_cause[dir] = 3'(cause);
+        drive_push[dir]  = 1'b1;
+        drive_cause[dir] = 3'(cause);
       end
       default: begin
-        drv_rec_cause[dir] = record_cause(cause);
-        drv_rec_valid[dir] = 4'(1 << record_bank(cause));
+        drive_rec_cause[dir] = record_cause(cause);
+        drive_rec_valid[dir] = 4'(1 << record_bank(cause));
       end
     endcase
     domain_edges(dir, count);
     #0.1;
     idle(dir);
-    // let the one record in the drop FIFO or bank buffer reach its counter
     domain_edges(dir, 4);
   endtask
 
   // ==========================================================================
-  // Sequences
+  // Resets
   // ==========================================================================
 
   function automatic logic rx_ready(input int dir);
     return (dir == AB) ? a_rx_tready : b_rx_tready;
   endfunction
 
-  // section 10.1: tready at 1 no later than 4 + 2048 + 16 edges after the pin rises
   task automatic wait_resumed(input int dir, input string what);
     int count;
     for (count = 0; count < 2200 && rx_ready(dir) !== 1'b1; count++) domain_edges(dir, 1);
@@ -398,9 +316,6 @@ module saturation_tb;
 
   task automatic power_on();
     logic [31:0] value;
-    rst_a_n   = 1'b0;
-    rst_b_n   = 1'b0;
-    rst_cfg_n = 1'b0;
     repeat (8) @(posedge clk_cfg);
     rst_cfg_n = 1'b1;
     #3.3;
@@ -415,7 +330,6 @@ module saturation_tb;
     if (value !== ID_VALUE) fail($sformatf("ring: ID reads 0x%08h, expected 0x%08h", value, ID_VALUE));
   endtask
 
-  // the pin low for 8 edges, released 0.1 ns after an edge (section 10.1)
   task automatic pulse_reset(input int dir);
     domain_edges(dir, 1);
     #0.3;
@@ -429,7 +343,10 @@ module saturation_tb;
     wait_resumed(1 - dir, "reset");
   endtask
 
-  // each counter of one direction in turn, past the limit
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
   task automatic saturate(input int dir);
     realtime start;
     start = $realtime;
@@ -441,7 +358,6 @@ module saturation_tb;
       expect_counter(dir, cause, LIMIT, "at saturation, 65535 drops");
       drops(dir, cause, PAST);
       expect_counter(dir, cause, LIMIT, "past saturation, 65551 drops");
-      // the direction's other counters: saturated before, untouched after
       for (int other = 0; other < CAUSES; other++) begin
         if (other != cause)
           expect_counter(dir, other, (other < cause) ? LIMIT : 0,
@@ -487,7 +403,7 @@ module saturation_tb;
     $finish;
   endtask
 
-  // The design's assertions judge registers only once every reset has reached them
+  // The design's assertions wait until every reset has reached its registers
   initial $assertoff(0, dut);
 
   initial begin
@@ -503,11 +419,11 @@ module saturation_tb;
     expect_direction(AB, LIMIT, "all counters saturated");
     expect_direction(BA, LIMIT, "all counters saturated");
 
-    // section 10.2: a domain's reset clears its own drop counters only
     pulse_reset(AB);
     expect_direction(AB, 0, "after the reset of domain A");
     expect_direction(BA, LIMIT, "after the reset of domain A");
     count_again(AB);
+
     pulse_reset(BA);
     expect_direction(BA, 0, "after the reset of domain B");
     expect_direction(AB, AGAIN, "after the reset of domain B");
