@@ -32,6 +32,20 @@ endef
 
 flow_results = $(FLOW_BUILD)/$(1)/work/results/asap7/$(2)/base
 
+# Run-time copy of the platform's KLayout technology
+# The stream-out reads the DEF's placement blockages, the soft halos around
+# the memories, onto a layer that the platform's map does not name, and
+# KLayout numbers it 31/0. They draw nothing on a mask, so the copy leaves
+# them out and the GDS of both levels carries the platform's layers alone.
+GDS_TECH_KIT    = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+GDS_TECH        = $(FLOW_BUILD)/asap7.lyt
+
+$(GDS_TECH): $(call content,$(GDS_TECH_KIT))
+	mkdir -p $(dir $@)
+	sed 's|<produce-placement-blockages>true</produce-placement-blockages>|<produce-placement-blockages>false</produce-placement-blockages>|' \
+		$(GDS_TECH_KIT) > $@
+	grep -q '<produce-placement-blockages>false</produce-placement-blockages>' $@
+
 .PHONY: flow-bank-floorplan flow-bank-global flow-bank-place flow-bank-report
 .PHONY: flow-bank-cts flow-bank-grt flow-bank-route flow-bank-final bank-views
 .PHONY: flow-top-floorplan flow-top-global flow-top-place flow-top-report
@@ -137,8 +151,8 @@ $(FLOW_BUILD)/bank/final.def: $(call content,$(FLOW_BUILD)/bank/eco.def $(BANK_H
 	$(call flow_make,bank) NUM_CORES=$(ROUTE_THREADS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(BANK_RESULTS)/6_final.def $@
 
-$(FLOW_BUILD)/bank/final.gds: $(call content,$(FLOW_BUILD)/bank/final.def)
-	$(call flow_make,bank) do-gds
+$(FLOW_BUILD)/bank/final.gds: $(call content,$(FLOW_BUILD)/bank/final.def $(GDS_TECH))
+	$(call flow_make,bank) KLAYOUT_TECH_FILE=$(GDS_TECH) do-gds
 	cp $(BANK_RESULTS)/6_final.gds $@
 
 flow-bank-cts: $(FLOW_BUILD)/bank/cts.def
@@ -236,8 +250,8 @@ $(FLOW_BUILD)/top/final.def: $(call content,$(FLOW_BUILD)/top/eco.def $(TOP_HOOK
 	$(call flow_make,top) NUM_CORES=$(ROUTE_THREADS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(TOP_RESULTS)/6_final.def $@
 
-$(FLOW_BUILD)/top/final.gds: $(call content,$(FLOW_BUILD)/top/final.def $(FLOW_BUILD)/bank/final.gds)
-	$(call flow_make,top) do-gds
+$(FLOW_BUILD)/top/final.gds: $(call content,$(FLOW_BUILD)/top/final.def $(FLOW_BUILD)/bank/final.gds $(GDS_TECH))
+	$(call flow_make,top) KLAYOUT_TECH_FILE=$(GDS_TECH) do-gds
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 flow-top-cts: $(FLOW_BUILD)/top/cts.def

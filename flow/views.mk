@@ -260,13 +260,9 @@ VIEW_LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 gds_allow_empty = $(shell sed -n 's/^export GDS_ALLOW_EMPTY *= *//p' flow/$(1)/config.mk)
 
 # $(1) level folder, $(2) design, $(3) output folder, $(4) GDS, $(5) macros
-# The stream-out writes the DEF's placement blockages (the halos around the
-# memories) on 31/0, which the platform's map does not name. The shapes draw
-# nothing on a mask layer, so the layer is allowed, and no other.
-GDS_BLOCKAGE_LAYER = 31/0
 define gds_check
 $(PYTHON_EXE) scripts/gds_check.py --gds $(4) --lef $(3)/$(2).lef --cell $(2) --tech $(VIEW_LAYER_TECH) \
-	--netlist $(3)/$(2).v --allow-empty '$(call gds_allow_empty,$(1))' --allow-layer $(GDS_BLOCKAGE_LAYER) $(5)
+	--netlist $(3)/$(2).v --allow-empty '$(call gds_allow_empty,$(1))' $(5)
 endef
 BANK_GDS_MACROS = --empty sram_2clk_128x64
 TOP_GDS_MACROS  = --block crossing_bank=$(BANK_OUT)/crossing_bank.gds --empty fakeram7_2048x39
@@ -292,8 +288,8 @@ VIEW_CASES      = $(VIEWS)/cases
 # view that carries the slow figures, the source constraints, which read the
 # sign-off helper, and small GDS files written here: a top of the wrong
 # outline with a layer outside the kit, empty banks and no table, a top whose
-# bank is not the bank's GDS and is placed once too few, and the bank's
-# layout handed off as the top
+# bank is not the bank's GDS and is placed once too few, the bank's layout
+# handed off as the top, and the bank's GDS with a placement blockage on 31/0
 views-check-bad: views
 	mkdir -p $(VIEW_CASES)/truncated
 	cp tests/cases/views_truncated_liberty/crossing_bank_slow.lib $(BANK_OUT)/crossing_bank.lef $(VIEW_CASES)/truncated/
@@ -306,7 +302,7 @@ views-check-bad: views
 		> $(VIEW_CASES)/clock_to_output_equal.txt
 	grep -q '^CLOCK TO OUTPUT FAIL  a_push_valid: fast view not below slow view' $(VIEW_CASES)/clock_to_output_equal.txt
 	grep -qE '$(MACHINE_READS)' constraints/gulch_idb.func.sdc
-	$(PYTHON_EXE) tests/cases/views_bad_gds/make_gds.py --out $(VIEW_CASES)/gds
+	$(PYTHON_EXE) tests/cases/views_bad_gds/make_gds.py --out $(VIEW_CASES)/gds --bank $(BANK_OUT)/crossing_bank.gds
 	! $(call gds_check,top,gulch_idb,$(TOP_OUT),$(VIEW_CASES)/gds/damaged.gds,$(TOP_GDS_MACROS)) \
 		> $(VIEW_CASES)/gds_damaged.txt
 	grep -qF 'GDS FAIL  gulch_idb: bounding box (0, 0) to (100, 50) um' $(VIEW_CASES)/gds_damaged.txt
@@ -324,5 +320,9 @@ views-check-bad: views
 	! $(call gds_check,top,gulch_idb,$(TOP_OUT),$(VIEW_CASES)/gds/wrong_level.gds,$(TOP_GDS_MACROS)) \
 		> $(VIEW_CASES)/gds_wrong_level.txt
 	grep -qF 'GDS FAIL  gulch_idb: top cell is crossing_bank, not gulch_idb' $(VIEW_CASES)/gds_wrong_level.txt
+	! $(call gds_check,bank,crossing_bank,$(BANK_OUT),$(VIEW_CASES)/gds/blockage.gds,$(BANK_GDS_MACROS)) \
+		> $(VIEW_CASES)/gds_blockage.txt
+	grep -qF 'GDS FAIL  crossing_bank: layer 31/0 is not in the platform' $(VIEW_CASES)/gds_blockage.txt
+	test $$(grep -c '^GDS FAIL' $(VIEW_CASES)/gds_blockage.txt) -eq 1
 	@echo "VIEW BAD CASES FAIL AS EXPECTED  truncated bank Liberty, fast view with slow figures, SDC that sources," \
-		"damaged GDS, stale bank in the GDS, GDS of the wrong level"
+		"damaged GDS, stale bank in the GDS, GDS of the wrong level, bank GDS with a blockage layer"

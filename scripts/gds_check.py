@@ -21,8 +21,6 @@ parser.add_argument("--block", action="append", default=[], metavar="NAME=GDS",
                     help="a hardened block merged in, and its own GDS")
 parser.add_argument("--empty", action="append", default=[], metavar="NAME",
                     help="a macro placed without layout")
-parser.add_argument("--allow-layer", action="append", default=[], metavar="LAYER/DATATYPE",
-                    help="a layer outside the platform's map that the stream-out writes")
 parser.add_argument("--allow-empty", default="", metavar="REGEX",
                     help="names that may have no layout, as the flow's GDS_ALLOW_EMPTY")
 args = parser.parse_args()
@@ -74,9 +72,6 @@ for source in ElementTree.parse(properties).getroot().iter("source"):
     if match:
         allowed.add((int(match.group(1)), int(match.group(2))))
         listed += 1
-for pair in args.allow_layer:
-    layer, datatype = pair.split("/")
-    allowed.add((int(layer), int(datatype)))
 if mapped == 0 or listed == 0 or die_layer is None:
     stop(f"no layer map, no layer properties or no DIEAREA layer read from {args.tech}")
 

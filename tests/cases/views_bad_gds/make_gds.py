@@ -5,7 +5,9 @@
 """Write three GDS files of gulch_idb with faults: damaged.gds has the wrong
 outline, a layer outside the kit, an empty crossing_bank placed four times
 and no table; stale_bank.gds has the right outline and tables but a bank of
-one shape placed three times; wrong_level.gds has the bank as its top cell."""
+one shape placed three times; wrong_level.gds has the bank as its top cell.
+Given the bank's hand-off GDS, also write blockage.gds, that GDS with the
+halo of its first memory on 31/0, as the stream-out once wrote it."""
 
 import argparse
 import os
@@ -14,6 +16,7 @@ import klayout.db as db
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
+parser.add_argument("--bank", help="the bank's hand-off GDS")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 
@@ -50,3 +53,10 @@ layout.write(os.path.join(args.out, "stale_bank.gds"))
 # The bank handed off as the top
 layout, top = new_layout("crossing_bank", 131.76, 66.96)
 layout.write(os.path.join(args.out, "wrong_level.gds"))
+
+# The bank with a placement blockage, which no mask layer holds
+if args.bank:
+    layout = db.Layout()
+    layout.read(args.bank)
+    layout.top_cell().shapes(layout.layer(31, 0)).insert(db.DBox(17.8, 22.68, 37.8, 44.28))
+    layout.write(os.path.join(args.out, "blockage.gds"))
