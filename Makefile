@@ -133,7 +133,8 @@ signoff:
 	signoff run signoff/crossing_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bank_full || status=1; \
 	signoff run signoff/gulch_idb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full || status=1; \
 	for check in check-cells views-check flat-timing scan-check x-check checks-bad formal-mutant98 \
-		formal-mutant98-bad saturation-bench saturation-bench-bad saturation-bench-mutant; do \
+		formal-mutant98-bad saturation-bench saturation-bench-bad saturation-bench-mutant \
+		cell-bars cell-bars-bad; do \
 		$(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

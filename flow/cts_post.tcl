@@ -82,9 +82,24 @@ foreach record $::memory_clock_pins {
     utl::error FLW 951 "no register leaf of $root for $inst_name/$pin"
   }
   set leaf [$block findNet $best]
+
+  # A write clock pin whose port has no outputs goes one level up the tree,
+  # ahead of the registers that drive it, because its inputs need 50 ps of
+  # hold and the write paths have most of the cycle to spare.
+  set master_pin "[[$inst getMaster] getName]/$pin"
+  if { [lsearch -exact [env_var_or_empty MEMORY_EARLY_CLOCK_PINS] $master_pin] >= 0 } {
+    foreach leaf_iterm [$leaf getITerms] {
+      if { [$leaf_iterm isOutputSignal] } {
+        set parent [[[$leaf_iterm getInst] findITerm A] getNet]
+        if { $parent != "NULL" && [leaf_clock_root $parent] == $root } {
+          set leaf $parent
+        }
+      }
+    }
+  }
   $iterm connect $leaf
 
-  # The memory's pin and its wire slow the leaf's edges, so its driver takes
+  # The memory's pin and its wire slow the net's edges, so its driver takes
   # the largest tree cell.
   set strongest [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
   foreach leaf_iterm [$leaf getITerms] {
@@ -92,7 +107,7 @@ foreach record $::memory_clock_pins {
       [$leaf_iterm getInst] swapMaster $strongest
     }
   }
-  utl::info FLW 952 "$inst_name/$pin on $best ([expr { $best_distance / 1000.0 }] um away)"
+  utl::info FLW 952 "$inst_name/$pin on [$leaf getName] ([expr { $best_distance / 1000.0 }] um from its nearest register)"
 }
 
 # ----------------------------------------------------------------------------
@@ -110,8 +125,9 @@ set_propagated_clock [all_clocks]
 # limit and shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]
 
-# Scan outputs in functional terms, where the level asks for it
-if { [env_var_equals TIME_SCAN_OUTPUTS 1] } {
+# Scan ports in functional terms, where the level asks for it
+if { [env_var_equals TIME_SCAN_PORTS 1] } {
+  unset_path_exceptions -setup -from [get_ports scan_in*]
   unset_path_exceptions -setup -to [get_ports scan_out*]
 }
 estimate_parasitics -placement

@@ -56,8 +56,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-if { $changed || $setup_before < 0 || $hold_before < 0 } {
-  if { $hold_before < 0 } {
+# Hold is mended up to the level's routed aim, not only where it fails,
+# because the placed repair aims lower and leaves extraction the rest.
+set hold_aim $::env(ECO_HOLD_MARGIN)
+if { $changed || $setup_before < 0 || $hold_before < $hold_aim } {
+  if { $hold_before < $hold_aim } {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   }
   if { $setup_before < 0 } {

@@ -94,7 +94,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 BANK_RESULTS    = $(call flow_results,bank,crossing_bank)
 BANK_NETLIST   ?= $(BUILD)/synth/crossing_bank/synth.v
 BANK_SDC       ?= constraints/crossing_bank.func.sdc
-BANK_HOOKS      = $(wildcard flow/bank/*.tcl flow/bank/config.mk) flow/scan.tcl flow/dont_use.tcl tools/pnr_setup.tcl
+BANK_HOOKS      = $(wildcard flow/bank/*.tcl flow/bank/config.mk) flow/scan.tcl flow/dont_use.tcl tools/pnr_setup.tcl tools/pnr_rc.tcl
 
 $(FLOW_BUILD)/bank/2_floorplan.def: $(call content,$(BANK_NETLIST) $(BANK_SDC) $(BANK_HOOKS) $(DONT_USE_FILE))
 	mkdir -p $(BANK_RESULTS)
@@ -193,7 +193,7 @@ bank-views: $(FLOW_BUILD)/bank/crossing_bank.lef $(BANK_VIEWS)
 TOP_RESULTS     = $(call flow_results,top,gulch_idb)
 TOP_NETLIST    ?= $(BUILD)/synth/gulch_idb/synth.v
 TOP_SDC        ?= constraints/gulch_idb.func.sdc
-TOP_HOOKS       = $(wildcard flow/top/*.tcl flow/top/config.mk) flow/scan.tcl flow/dont_use.tcl tools/pnr_setup.tcl
+TOP_HOOKS       = $(wildcard flow/top/*.tcl flow/top/config.mk) flow/scan.tcl flow/repeaters.tcl flow/dont_use.tcl tools/pnr_setup.tcl tools/pnr_rc.tcl
 
 # Run-time copy of the table's abstract
 # The kit's abstract draws its M4 obstruction flush with the 24 nm pins on

@@ -43,3 +43,44 @@ endef
 stage-cells:
 	$(call stage_cells,bank,$(BANK_RESULTS))
 	$(call stage_cells,top,$(TOP_RESULTS))
+
+# ----------------------------------------------------------------------------
+# Placed and routed totals against the release's bars
+# ----------------------------------------------------------------------------
+
+.PHONY: cell-bars cell-bars-bad
+
+cell-bars:
+	$(PYTHON) scripts/cell_bars.py --bank $(FLOW_BUILD)/bank/stage_cells.txt --top $(FLOW_BUILD)/top/stage_cells.txt
+
+# Totals over both bars, and a table with a line that is not read
+cell-bars-bad:
+	! $(PYTHON) scripts/cell_bars.py --bank tests/cases/cell_bars_over/bank.txt \
+		--top tests/cases/cell_bars_over/top.txt > $(FLOW_BUILD)/cell_bars_over.log
+	grep -q '^placed .* OVER$$' $(FLOW_BUILD)/cell_bars_over.log
+	grep -q '^routed .* OVER$$' $(FLOW_BUILD)/cell_bars_over.log
+	! $(PYTHON) scripts/cell_bars.py --bank tests/cases/cell_bars_over/bank.txt \
+		--top tests/cases/cell_bars_cut/top.txt > $(FLOW_BUILD)/cell_bars_cut.log
+	grep -q 'not read: global_route *n/a' $(FLOW_BUILD)/cell_bars_cut.log
+	@echo "CELL BARS BAD CASES FAIL AS EXPECTED  totals over both bars, a line that is not read"
+
+# ----------------------------------------------------------------------------
+# Cells that the layout added, by cause
+# ----------------------------------------------------------------------------
+
+.PHONY: added-cells
+
+# $(1) level folder, $(2) results folder, $(3) design
+define added_cells
+	STAGE_ODB=$(2)/6_final.odb ADDED_CELLS_TSV=$(FLOW_BUILD)/$(1)/added_cells.tsv \
+		$(PNR_SHELL) -threads 1 $(CURDIR)/flow/added_cells.tcl > $(FLOW_BUILD)/$(1)/added_cells.log 2>&1 \
+		|| { tail -5 $(FLOW_BUILD)/$(1)/added_cells.log; exit 1; }
+	grep -q 'FLW-0990' $(FLOW_BUILD)/$(1)/added_cells.log
+	$(PYTHON) scripts/added_cells.py --rows $(FLOW_BUILD)/$(1)/added_cells.tsv --def $(FLOW_BUILD)/$(1)/final.def \
+		--level $(3) > $(FLOW_BUILD)/$(1)/added_cells.txt
+	cat $(FLOW_BUILD)/$(1)/added_cells.txt
+endef
+
+added-cells:
+	$(call added_cells,bank,$(BANK_RESULTS),crossing_bank)
+	$(call added_cells,top,$(TOP_RESULTS),gulch_idb)

@@ -98,3 +98,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Release 1.3 goals
+# -----------------------------------------------------------------------------
+# Area recovery against release 1.2 (3,360.0 um2)
+[[goal]]
+figure = "cell_area_um2"
+max    = 3280.0

@@ -15,3 +15,14 @@ synth = "build/synth/gulch_idb/synth.v"
 def   = "build/flow/top/final.def"
 gds   = "build/flow/top/final.gds"
 
+# -----------------------------------------------------------------------------
+# Release 1.3 goals
+# -----------------------------------------------------------------------------
+# Area and power recovery against release 1.2 (8,406.7 um2, 208.65 mW)
+[[goal]]
+figure = "cell_area_um2"
+max    = 7800.0
+
+[[goal]]
+figure = "power_mw"
+max    = 207.0

@@ -85,7 +85,17 @@ export IO_PLACER_V          = M5
 # Placement
 # ----------------------------------------------------------------------------
 
+# Port buffers: the smallest plain RVT buffer, which adds a few ps to
+# input hold and leaks less than the flow's choice, the strongest SLVT one
+# of the smallest size.
+export BUFFER_PORTS_ARGS    = -buffer_cell BUFx2_ASAP7_75t_R
+
 export PLACE_DENSITY        = 0.62
+# Timing-driven placement weighs nets only. Its repair passes buffer at
+# overflows of 0.3 and 0.18, where cells still move by tens of um, and left
+# stacked repeaters on the strip's buses. Buffers come from the repair after
+# placement, on the cells' final places.
+export GPL_KEEP_OVERFLOW    = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GULCH_FLOW_DIR)/bank/place.tcl
 
 # Scan chains, one per clock (clock port, chain index)
@@ -110,6 +120,8 @@ export CLOCK_MAX_SKEW       = 30
 # 25 ps under the routed tree at the typical corner, where the limit is 60.
 export CLOCK_MAX_SLEW       = 30
 export MEMORY_CLOCK_PINS    = sram_2clk_128x64/clk0 sram_2clk_128x64/clk1
+# The write port has inputs only, so its clock can come early for their hold
+export MEMORY_EARLY_CLOCK_PINS = sram_2clk_128x64/clk0
 export PRE_CTS_TCL          = $(GULCH_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL         = $(GULCH_FLOW_DIR)/cts_post.tcl
 export LEVEL_SDC            = $(BANK_SDC)
@@ -118,15 +130,19 @@ export LEVEL_SDC            = $(BANK_SDC)
 # POST_CTS_TCL reads again.
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Shift mode leaves the scan outputs the bank's 200 ps share, as the
+# Shift mode leaves the scan ports the bank's 200 ps share, as the
 # functional ports get, while the functional constraints cut their setup.
 # The flow times them in functional terms so that repair sees them.
-export TIME_SCAN_OUTPUTS    = 1
+export TIME_SCAN_PORTS      = 1
 
-# Repair margins in ps. Hold inside the bank reads a few ps worse at the top
-# than alone, so the bank keeps more hold in hand.
+# Repair margins in ps. The routed ECO mends every end under 6 ps on
+# extracted wires, and the placed repair aims at that too, where a 15 ps aim
+# padded every short path and scan link of the bank. The bank's worst hold
+# ends are its input ports, which flat timing reads from the top's own
+# launch rather than from the mean arrival (run r16: +3.5 ps alone, +7.4 ps
+# flat).
 export SETUP_SLACK_MARGIN   = 10
-export HOLD_SLACK_MARGIN    = 15
+export HOLD_SLACK_MARGIN    = 6
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
@@ -146,4 +162,4 @@ export GDS_ALLOW_EMPTY      = sram_2clk_128x64
 export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
 
 # ECO on the routed database: hold aim in ps
-export ECO_HOLD_MARGIN      = 5
+export ECO_HOLD_MARGIN      = 6

@@ -89,7 +89,24 @@ export IO_PLACER_V          = M5
 # Placement
 # ----------------------------------------------------------------------------
 
+# Port buffers: the smallest plain RVT buffer, which adds a few ps to
+# input hold and leaks less than the flow's choice, the strongest SLVT one
+# of the smallest size.
+export BUFFER_PORTS_ARGS    = -buffer_cell BUFx2_ASAP7_75t_R
+
 export PLACE_DENSITY        = 0.55
+# Timing-driven placement weighs nets only. Its repair passes buffer at
+# overflows of 0.3 and 0.18, where cells still move by tens of um, and left
+# stacked repeaters on the strip's buses. Buffers come from the repair after
+# placement, on the cells' final places.
+export GPL_KEEP_OVERFLOW    = 0
+# Repeaters on long wires: BUFx4 and larger, at most 150 um apart (see
+# repeaters.tcl). A BUFx4 stage of 150 um on M4 and M6 takes about 75 ps at
+# SS with an edge of about 120 ps, against the 200 ps that the slew margin
+# leaves of the 250 ps limit.
+export PRE_RESIZE_TCL       = $(GULCH_FLOW_DIR)/repeaters.tcl
+export REPEATER_SPACING     = 150
+export REPEATER_BARRED_CELLS = INVx1_* INVx2_* INVx3_* INVx4_* BUFx2_* BUFx3_*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GULCH_FLOW_DIR)/top/place.tcl
 
 # Scan chains of the top's own flops (clock port, chain index)
