@@ -15,3 +15,6 @@ PNR_FLOW_VARS   := OPENROAD_EXE=$(PNR_EXE) PNR_CTS_TCL=$(CURDIR)/tools/pnr_cts.t
 # Settings that the router keeps in the design database, set once after the
 # floorplan (see pnr_setup.tcl)
 PNR_FLOW_VARS   += PNR_SETUP_TCL=$(CURDIR)/tools/pnr_setup.tcl
+
+# Wire estimates from the extraction rules (see pnr_rc.tcl)
+PNR_FLOW_VARS   += LAYER_PARASITICS_FILE=$(CURDIR)/tools/pnr_rc.tcl
