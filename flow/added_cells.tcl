@@ -292,6 +292,7 @@ foreach inst [$block getInsts] {
   set class other
   set span 0
   set clock none
+  set port_name ""
   if { $kind != "clock" } {
     set source [net_source [[input_iterm $inst] getNet]]
     set sinks [net_sinks [$out_iterm getNet]]
@@ -315,6 +316,7 @@ foreach inst [$block getInsts] {
       set end_name [lindex $end 1]
       if { [lindex $end 0] == "port" } {
         set touches_port 1
+        set port_name $end_name
       } elseif { [regexp {^u_bank[0-9]/} $end_name] } {
         set touches_bank 1
       } elseif { [lindex $end 0] == "pin" && [is_macro_pin $end_name] } {
@@ -338,7 +340,7 @@ foreach inst [$block getInsts] {
     }
   }
   puts $out [join [list $kind $class $clock [$master getName] [format %.4f $area] $name \
-                     [format %.1f $span] [[$out_iterm getNet] getName]] "\t"]
+                     [format %.1f $span] [[$out_iterm getNet] getName] $port_name] "\t"]
 }
 close $out
 utl::info FLW 990 "added cells of [$block getName] written to $::env(ADDED_CELLS_TSV)"

@@ -136,6 +136,14 @@ def main():
                        f"{repeater_area[(step, net_class, span)]:.1f}"]
                       for step, net_class, span in sorted(repeaters)]))
 
+    groups = collections.Counter()
+    for row in rows:
+        if row[0] == "port":
+            name = re.sub(r"\[\d+\]$", "", row[8] if len(row) > 8 else "")
+            groups["_".join(name.split("_")[:2]) or "none"] += 1
+    out.append(table("Port buffers by port group", ["group", "cells"],
+                     [[name, count] for name, count in sorted(groups.items())]))
+
     masters = collections.Counter(row[3] for row in rows if row[0].startswith("repeater"))
     out.append(table("Repeater cells by master", ["master", "cells"],
                      [[name, count] for name, count in masters.most_common()]))
