@@ -343,4 +343,4 @@ foreach inst [$block getInsts] {
                      [format %.1f $span] [[$out_iterm getNet] getName] $port_name] "\t"]
 }
 close $out
-utl::info FLW 990 "added cells of [$block getName] written to $::env(ADDED_CELLS_TSV)"
+utl::info FLW 1000 "added cells of [$block getName] written to $::env(ADDED_CELLS_TSV)"

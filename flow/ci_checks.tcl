@@ -29,7 +29,7 @@ close $stream
 set findings [join $findings "\n"]
 if { $findings != "" } {
   puts $findings
-  utl::warn FLW 960 "check_setup finds gaps in the constraints"
+  utl::warn FLW 1030 "check_setup finds gaps in the constraints"
   incr faults
 }
 
@@ -47,25 +47,25 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set name [$inst getName]
   if { [$inst getPlacementStatus] ni { FIRM LOCKED FIXED COVER } } {
-    utl::warn FLW 961 "macro $name is [$inst getPlacementStatus], not fixed"
+    utl::warn FLW 1031 "macro $name is [$inst getPlacementStatus], not fixed"
     incr faults
   }
   if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
-    utl::warn FLW 962 "macro $name lies outside the core"
+    utl::warn FLW 1032 "macro $name lies outside the core"
     incr faults
   }
   foreach other $macros {
     lassign $other other_name other_box
     if { [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
-      utl::warn FLW 963 "macros $name and $other_name overlap"
+      utl::warn FLW 1033 "macros $name and $other_name overlap"
       incr faults
     }
   }
   lappend macros [list $name $box]
 }
-utl::info FLW 964 "[llength $macros] macros checked"
+utl::info FLW 1034 "[llength $macros] macros checked"
 
 # ----------------------------------------------------------------------------
 # Supplies
@@ -77,12 +77,12 @@ utl::info FLW 964 "[llength $macros] macros checked"
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if { [$iterm getSigType] in { POWER GROUND } && [$iterm getNet] == "NULL" } {
-      utl::warn FLW 965 "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      utl::warn FLW 1035 "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
       incr faults
     }
   }
 }
 if { $faults > 0 } {
-  utl::error FLW 967 "$faults faults after global placement"
+  utl::error FLW 1036 "$faults faults after global placement"
 }
-utl::info FLW 968 "constraints, macros and supplies clean"
+utl::info FLW 1037 "constraints, macros and supplies clean"

@@ -71,7 +71,7 @@ proc cell_kind { inst } {
 #                repair, which runs before the scan swap in the same stage
 set view [expr { [info exists ::env(STAGE_VIEW)] ? $::env(STAGE_VIEW) : "plain" }]
 if { [lsearch -exact {plain no_hold plain_flops} $view] < 0 } {
-  utl::error FLW 971 "unknown stage view '$view'"
+  utl::error FLW 1040 "unknown stage view '$view'"
 }
 
 set db [ord::get_db]
@@ -93,11 +93,11 @@ foreach inst [$block getInsts] {
   }
   if { $view == "plain_flops" && $kind == "scan" } {
     if { ![regexp {^SDF([HL])x([0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> edge drive suffix] } {
-      utl::error FLW 972 "no plain twin for scan flop [$master getName]"
+      utl::error FLW 1041 "no plain twin for scan flop [$master getName]"
     }
     set master [$db findMaster "DFF${edge}QNx${drive}_${suffix}"]
     if { $master == "NULL" } {
-      utl::error FLW 972 "plain twin DFF${edge}QNx${drive}_${suffix} missing"
+      utl::error FLW 1042 "plain twin DFF${edge}QNx${drive}_${suffix} missing"
     }
     set kind flop
   }
@@ -112,10 +112,10 @@ foreach kind $kinds {
   set total_area [expr { $total_area + [dict get $area $kind] }]
 }
 if { $total == 0 } {
-  utl::error FLW 973 "no standard cells in $::env(STAGE_ODB)"
+  utl::error FLW 1043 "no standard cells in $::env(STAGE_ODB)"
 }
 if { $view == "no_hold" && $skipped == 0 } {
-  utl::error FLW 974 "no hold cells to leave out of $::env(STAGE_ODB)"
+  utl::error FLW 1044 "no hold cells to leave out of $::env(STAGE_ODB)"
 }
 
 # ----------------------------------------------------------------------------
@@ -153,4 +153,4 @@ foreach title $titles kind $kinds {
 }
 append_row $::env(CELL_AREAS) $heading $row
 
-utl::info FLW 975 "$::env(STAGE_LABEL): $total cells, [format %.1f $total_area] um2"
+utl::info FLW 1045 "$::env(STAGE_LABEL): $total cells, [format %.1f $total_area] um2"

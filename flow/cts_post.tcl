@@ -79,7 +79,7 @@ foreach record $::memory_clock_pins {
     }
   }
   if { $best == "" } {
-    utl::error FLW 951 "no register leaf of $root for $inst_name/$pin"
+    utl::error FLW 1050 "no register leaf of $root for $inst_name/$pin"
   }
   set leaf [$block findNet $best]
 
@@ -107,7 +107,7 @@ foreach record $::memory_clock_pins {
       [$leaf_iterm getInst] swapMaster $strongest
     }
   }
-  utl::info FLW 952 "$inst_name/$pin on [$leaf getName] ([expr { $best_distance / 1000.0 }] um from its nearest register)"
+  utl::info FLW 1051 "$inst_name/$pin on [$leaf getName] ([expr { $best_distance / 1000.0 }] um from its nearest register)"
 }
 
 # ----------------------------------------------------------------------------

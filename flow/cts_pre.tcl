@@ -37,4 +37,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
   }
 }
-utl::info FLW 950 "[llength $::memory_clock_pins] memory clock pins taken off for the tree"
+utl::info FLW 1060 "[llength $::memory_clock_pins] memory clock pins taken off for the tree"

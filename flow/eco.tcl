@@ -28,7 +28,7 @@ set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 3 -format end
-utl::info FLW 960 "routed: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
+utl::info FLW 1070 "routed: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
 
 # ----------------------------------------------------------------------------
 # Repair round
@@ -99,7 +99,7 @@ if { $changed || $setup_before < 0 || $hold_before < $hold_aim } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 961 "[dict size $touched] nets rerouted after the repair"
+  utl::info FLW 1071 "[dict size $touched] nets rerouted after the repair"
   global_route -end_incremental
 
   if { [dict size $touched] > 0 } {
@@ -109,7 +109,7 @@ if { $changed || $setup_before < 0 || $hold_before < $hold_aim } {
   global_connect
 
   extract_routed
-  utl::info FLW 962 "after the ECO: setup [format %.1f [sta::worst_slack -max]] ps,\
+  utl::info FLW 1072 "after the ECO: setup [format %.1f [sta::worst_slack -max]] ps,\
     hold [format %.1f [sta::worst_slack -min]] ps"
 } else {
   global_route -end_incremental

@@ -75,7 +75,7 @@ UNMATCHED := STA-[0-9]+\] .* not found|does nothing
 
 ci-bank-checks: $(FLOW_BUILD)/bank/3_3_place_gp.def
 	$(call flow_make,bank) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl > $(FLOW_BUILD)/bank/ci_checks.log 2>&1 \
-		|| { grep -E 'FLW-09|ERROR' $(FLOW_BUILD)/bank/ci_checks.log; exit 1; }
+		|| { grep -E 'FLW-1|ERROR' $(FLOW_BUILD)/bank/ci_checks.log; exit 1; }
 	! grep -E '$(UNMATCHED)' $(FLOW_BUILD)/bank/ci_checks.log
 
 # The floorplan check must fail on its bad case

@@ -20,13 +20,13 @@ if { $::env(GCELL_ROUTE) eq "first" } {
 } elseif { $::env(GCELL_ROUTE) eq "final" } {
   load_design 5_1_grt.odb 5_1_grt.sdc
 } else {
-  utl::error FLW 980 "GCELL_ROUTE must be first or final, not $::env(GCELL_ROUTE)"
+  utl::error FLW 1080 "GCELL_ROUTE must be first or final, not $::env(GCELL_ROUTE)"
 }
 
 set block [ord::get_db_block]
 set grid [$block getGCellGrid]
 if { $grid eq "NULL" } {
-  utl::error FLW 981 "[$block getName] holds no global route grid"
+  utl::error FLW 1081 "[$block getName] holds no global route grid"
 }
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]

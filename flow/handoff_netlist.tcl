@@ -27,7 +27,7 @@ set rules [open $::env(RCX_RULES)]
 set models [regexp -all -line {^DensityModel\s} [read $rules]]
 close $rules
 if { $models != 1 } {
-  utl::error FLW 990 "$::env(RCX_RULES) holds $models extraction models, not 1"
+  utl::error FLW 1090 "$::env(RCX_RULES) holds $models extraction models, not 1"
 }
 
 define_process_corner -ext_model_index 0 X

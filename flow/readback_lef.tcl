@@ -8,7 +8,7 @@ read_lef $::env(VIEW_FILE)
 set name $::env(VIEW_CELL)
 set master [[ord::get_db] findMaster $name]
 if { $master == "NULL" } {
-  utl::error FLW 991 "$::env(VIEW_FILE) holds no macro $name"
+  utl::error FLW 1100 "$::env(VIEW_FILE) holds no macro $name"
 }
 
 # Signal pins, supply pins by layer, obstructions by layer
@@ -35,7 +35,7 @@ foreach box [$master getObstructions] {
 set blocked [lsort -dictionary -unique $blocked]
 
 if { $signals == 0 || ![dict exists $supplies POWER] || ![dict exists $supplies GROUND] || $blocked == {} } {
-  utl::error FLW 992 "$name lacks signal pins, a supply pin or obstructions"
+  utl::error FLW 1101 "$name lacks signal pins, a supply pin or obstructions"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 puts [format "VIEW LEF %s %.2f x %.2f um: %d signal pins, power %s, ground %s, obstructions on %s" \

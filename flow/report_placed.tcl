@@ -45,10 +45,10 @@ source $::env(GULCH_FLOW_DIR)/scan.tcl
 set faults [check_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_RESET_PINS) $::env(SCAN_KNOWN_INPUTS) $::env(SCAN_FEEDS)]
 set fanout [report_scan_enable]
 if { $faults > 0 } {
-  utl::error FLW 941 "placed scan chains have $faults faults"
+  utl::error FLW 1120 "placed scan chains have $faults faults"
 }
 if { $fanout > 32 } {
-  utl::error FLW 942 "scan_en drives $fanout pins from one net"
+  utl::error FLW 1121 "scan_en drives $fanout pins from one net"
 }
 
 report_checks -corner slow -path_delay max -group_path_count 1 -format end >> $::env(REPORT_FILE)

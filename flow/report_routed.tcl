@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { $logic_count == 0 || $core_area <= $macro_area } {
-  utl::error FLW 970 "no logic cells or no free core area in [$block getName]"
+  utl::error FLW 1130 "no logic cells or no free core area in [$block getName]"
 }
 
 set report [open $::env(REPORT_FILE) w]

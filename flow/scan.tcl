@@ -190,7 +190,7 @@ proc scan_reset_set { reset_pins } {
   foreach {pin value} $reset_pins {
     unset_case_analysis [get_pins $pin]
   }
-  utl::info FLW 910 "[dict size $names] scan flops are set by reset"
+  utl::info FLW 1140 "[dict size $names] scan flops are set by reset"
   return $names
 }
 
@@ -293,7 +293,7 @@ proc scan_known_set { reset_pins known_inputs } {
       break
     }
   }
-  utl::info FLW 911 "[dict size $known] registers are known after reset ($round rounds)"
+  utl::info FLW 1141 "[dict size $known] registers are known after reset ($round rounds)"
   return $known
 }
 
@@ -310,7 +310,7 @@ proc swap_scan_flops { } {
   if { $enable == "NULL" } {
     set bterm [$block findBTerm scan_en]
     if { $bterm == "NULL" } {
-      utl::error FLW 901 "scan_en port missing"
+      utl::error FLW 1142 "scan_en port missing"
     }
     set enable [odb::dbNet_create $block scan_en]
     $bterm connect $enable
@@ -328,7 +328,7 @@ proc swap_scan_flops { } {
     }
     set scan_master [$db findMaster "SDF${edge}x${drive}_${suffix}"]
     if { $scan_master == "NULL" } {
-      utl::error FLW 902 "no scan twin for $name"
+      utl::error FLW 1143 "no scan twin for $name"
     }
     # swapMaster refuses a master with more pins: rebuild the instance under
     # its own name with the same nets
@@ -351,7 +351,7 @@ proc swap_scan_flops { } {
     $scan setPlacementStatus $status
     incr swapped
   }
-  utl::info FLW 903 "scan swap: $swapped flops swapped, $kept registers kept"
+  utl::info FLW 1144 "scan swap: $swapped flops swapped, $kept registers kept"
 }
 
 # ----------------------------------------------------------------------------
@@ -361,7 +361,7 @@ proc swap_scan_flops { } {
 proc scan_connect_port_input { block port_name } {
   set bterm [$block findBTerm $port_name]
   if { $bterm == "NULL" } {
-    utl::error FLW 904 "scan port $port_name missing"
+    utl::error FLW 1145 "scan port $port_name missing"
   }
   set net [$bterm getNet]
   if { $net == "NULL" } {
@@ -377,7 +377,7 @@ proc scan_drive_port_output { block port_name source_net x y } {
   set db [ord::get_db]
   set bterm [$block findBTerm $port_name]
   if { $bterm == "NULL" } {
-    utl::error FLW 905 "scan port $port_name missing"
+    utl::error FLW 1146 "scan port $port_name missing"
   }
   set net [$bterm getNet]
   if { $net == "NULL" } {
@@ -425,13 +425,13 @@ proc stitch_scan_chains { chains band_um reset_pins known_inputs {feeds {}} {blo
   }
   foreach root [dict keys $members] {
     if { [lsearch -exact [dict keys $chains] $root] < 0 } {
-      utl::error FLW 906 "scan flops on clock '$root' belong to no chain"
+      utl::error FLW 1147 "scan flops on clock '$root' belong to no chain"
     }
   }
 
   dict for {clock index} $chains {
     if { ![dict exists $members $clock] } {
-      utl::warn FLW 907 "chain $index ($clock) has no scan flops"
+      utl::warn FLW 1148 "chain $index ($clock) has no scan flops"
       continue
     }
     set keyed {}
@@ -461,7 +461,7 @@ proc stitch_scan_chains { chains band_um reset_pins known_inputs {feeds {}} {blo
       set count [expr { [llength [dict get $feeds $clock]] / 3 }]
       set share [expr { ([llength $chain] + $count * $block_length) / ($count + 1) - $block_length }]
       if { $share < 2 } {
-        utl::error FLW 912 "chain $index: too few flops to balance with the blocks"
+        utl::error FLW 1149 "chain $index: too few flops to balance with the blocks"
       }
       set sum_x 0.0
       set sum_y 0.0
@@ -513,7 +513,7 @@ proc stitch_scan_chains { chains band_um reset_pins known_inputs {feeds {}} {blo
       }
     }
     if { $i == 0 } {
-      utl::error FLW 908 "chain $index has no flop that may end it"
+      utl::error FLW 1150 "chain $index has no flop that may end it"
     }
     set tail [lindex $chain $i]
     set chain [concat [lreplace $chain $i $i] [list $tail]]
@@ -522,7 +522,7 @@ proc stitch_scan_chains { chains band_um reset_pins known_inputs {feeds {}} {blo
     set net [scan_link $block [scan_connect_port_input $block "scan_in\[$index\]"] $chain]
     lassign [[lindex $chain end] getLocation] x y
     scan_drive_port_output $block "scan_out\[$index\]" $net $x $y
-    utl::info FLW 909 "chain $index ($clock): [llength $chain] flops"
+    utl::info FLW 1151 "chain $index ($clock): [llength $chain] flops"
 
     # Segments: from the port of the block's chain to the block's scan input
     if { [dict size $segments] > 0 } {
@@ -534,7 +534,7 @@ proc stitch_scan_chains { chains band_um reset_pins known_inputs {feeds {}} {blo
         set segment [scan_allowed_head $segment $port]
         set net [scan_link $block [scan_connect_port_input $block "scan_in\[$port\]"] $segment]
         $target connect $net
-        utl::info FLW 914 "chain $port ($clock): [llength $segment] flops ahead of $instance"
+        utl::info FLW 1152 "chain $port ($clock): [llength $segment] flops ahead of $instance"
       }
     }
   }
@@ -570,10 +570,10 @@ proc scan_nearest_tail { chain target index } {
     }
   }
   if { $best < 0 } {
-    utl::error FLW 915 "chain $index has no flop that may end it"
+    utl::error FLW 1153 "chain $index has no flop that may end it"
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  utl::info FLW 916 [format "chain %s ends %.1f um from its block's scan input" \
+  utl::info FLW 1154 [format "chain %s ends %.1f um from its block's scan input" \
     $index [expr { double($best_distance) / $dbu }]]
   set tail [lindex $chain $best]
   return [concat [lreplace $chain $best $best] [list $tail]]
@@ -592,7 +592,7 @@ proc scan_allowed_head { chain index } {
       }
     }
   }
-  utl::error FLW 908 "chain $index has no flop that may start it"
+  utl::error FLW 1155 "chain $index has no flop that may start it"
 }
 
 # Scan inputs along a chain from a net; returns the last flop's output net
@@ -707,7 +707,7 @@ proc check_scan_chains { chains reset_pins known_inputs {feeds {}} } {
     set passed {}
     set bterm [$block findBTerm "scan_in\[$index\]"]
     if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
-      utl::warn FLW 930 "chain $index: scan_in\[$index\] drives nothing"
+      utl::warn FLW 1156 "chain $index: scan_in\[$index\] drives nothing"
       incr faults
       continue
     }
@@ -730,20 +730,20 @@ proc check_scan_chains { chains reset_pins known_inputs {feeds {}} } {
         break
       }
       if { [llength $inputs] > 1 } {
-        utl::warn FLW 931 "chain $index forks after [llength $chain] flops"
+        utl::warn FLW 1157 "chain $index forks after [llength $chain] flops"
         incr faults
         break
       }
       set inst [lindex $inputs 0]
       if { ![dict exists $members [$inst getName]] } {
-        utl::warn FLW 932 "chain $index passes [$inst getName] twice"
+        utl::warn FLW 1158 "chain $index passes [$inst getName] twice"
         incr faults
         break
       }
       set root [dict get $members [$inst getName]]
       dict unset members [$inst getName]
       if { $root != $clock } {
-        utl::warn FLW 933 "chain $index ($clock) holds [$inst getName] on '$root'"
+        utl::warn FLW 1159 "chain $index ($clock) holds [$inst getName] on '$root'"
         incr faults
       }
       lappend chain $inst
@@ -753,7 +753,7 @@ proc check_scan_chains { chains reset_pins known_inputs {feeds {}} } {
       }
     }
     if { [lsearch -exact $ports "scan_out\[$index\]"] < 0 } {
-      utl::warn FLW 934 "chain $index ends after [llength $chain] flops, not at scan_out\[$index\]"
+      utl::warn FLW 1160 "chain $index ends after [llength $chain] flops, not at scan_out\[$index\]"
       incr faults
     }
     # A block's own chain ends a chain that passes it
@@ -763,13 +763,13 @@ proc check_scan_chains { chains reset_pins known_inputs {feeds {}} } {
     }
     foreach {end inst} $ends {
       if { $inst != "" && ![scan_allowed_end $inst] } {
-        utl::warn FLW 935 "chain $index: $end flop [$inst getName] is a synchronizer's first stage or a port register"
+        utl::warn FLW 1161 "chain $index: $end flop [$inst getName] is a synchronizer's first stage or a port register"
         incr faults
       }
     }
     set last [lindex $chain end]
     if { $passed == {} && $last != "" && ![dict exists $known [$last getName]] } {
-      utl::warn FLW 941 "chain $index ends on [$last getName], which reset does not set"
+      utl::warn FLW 1162 "chain $index ends on [$last getName], which reset does not set"
       incr faults
     }
     if { [dict exists $chains $clock] && [dict get $chains $clock] == $index } {
@@ -782,17 +782,17 @@ proc check_scan_chains { chains reset_pins known_inputs {feeds {}} } {
       }
     }
     if { $passed != $expected } {
-      utl::warn FLW 942 "chain $index passes blocks {$passed}, not {$expected}"
+      utl::warn FLW 1163 "chain $index passes blocks {$passed}, not {$expected}"
       incr faults
     }
-    utl::info FLW 936 "chain $index ($clock): [llength $chain] flops[expr { $passed == {} ? {} : " ahead of $passed" }]"
+    utl::info FLW 1164 "chain $index ($clock): [llength $chain] flops[expr { $passed == {} ? {} : " ahead of $passed" }]"
     incr placed [llength $chain]
   }
   dict for {name root} $members {
-    utl::warn FLW 937 "scan flop $name ($root) is on no chain"
+    utl::warn FLW 1165 "scan flop $name ($root) is on no chain"
     incr faults
   }
-  utl::info FLW 938 "scan chains: $placed flops on chains, [dict size $members] on none, $faults faults"
+  utl::info FLW 1166 "scan chains: $placed flops on chains, [dict size $members] on none, $faults faults"
   return $faults
 }
 
@@ -827,6 +827,6 @@ proc report_scan_enable { } {
     }
     set fanout [expr { max($fanout, $loads) }]
   }
-  utl::info FLW 939 "scan_en: $sinks pins behind $buffers buffers, largest fanout $fanout"
+  utl::info FLW 1167 "scan_en: $sinks pins behind $buffers buffers, largest fanout $fanout"
   return $fanout
 }

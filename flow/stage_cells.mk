@@ -32,7 +32,7 @@ define stage_cells
 			$(PNR_SHELL) -threads 1 $(CURDIR)/flow/count_cells.tcl >> $(FLOW_BUILD)/$(1)/stage_cells.log 2>&1 \
 			|| { tail -5 $(FLOW_BUILD)/$(1)/stage_cells.log; exit 1; }; \
 	done
-	test $$(grep -c 'FLW-0975' $(FLOW_BUILD)/$(1)/stage_cells.log) -eq $(words $(STAGE_ROWS))
+	test $$(grep -c 'FLW-1045' $(FLOW_BUILD)/$(1)/stage_cells.log) -eq $(words $(STAGE_ROWS))
 	{ echo "Cells of $(1) after each stage (fill, taps and macros left out)"; echo; \
 	  cat $(FLOW_BUILD)/$(1)/stage_cells.counts; echo; \
 	  echo "Cell area in um2 (LEF footprint)"; echo; \
@@ -75,7 +75,7 @@ define added_cells
 	STAGE_ODB=$(2)/6_final.odb ADDED_CELLS_TSV=$(FLOW_BUILD)/$(1)/added_cells.tsv \
 		$(PNR_SHELL) -threads 1 $(CURDIR)/flow/added_cells.tcl > $(FLOW_BUILD)/$(1)/added_cells.log 2>&1 \
 		|| { tail -5 $(FLOW_BUILD)/$(1)/added_cells.log; exit 1; }
-	grep -q 'FLW-0990' $(FLOW_BUILD)/$(1)/added_cells.log
+	grep -q 'FLW-1000' $(FLOW_BUILD)/$(1)/added_cells.log
 	$(PYTHON) scripts/added_cells.py --rows $(FLOW_BUILD)/$(1)/added_cells.tsv --def $(FLOW_BUILD)/$(1)/final.def \
 		--level $(3) > $(FLOW_BUILD)/$(1)/added_cells.txt
 	cat $(FLOW_BUILD)/$(1)/added_cells.txt

@@ -31,13 +31,13 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   set clock [scan_clock_root [$inst findITerm clk0]]
   if { ![dict exists $buffers $clock] } {
-    utl::error FLW 910 "macro [$inst getName] is written on '$clock'"
+    utl::error FLW 1010 "macro [$inst getName] is written on '$clock'"
   }
   dict lappend buffers $clock $inst
 }
 foreach clock { clk_a clk_b } {
   if { [llength [dict get $buffers $clock]] != 2 } {
-    utl::error FLW 911 "expected two buffer macros written on $clock"
+    utl::error FLW 1011 "expected two buffer macros written on $clock"
   }
 }
 
@@ -71,7 +71,7 @@ proc mean { values } {
 set pins_west [expr { [mean $edge_x] < $width / 2 }]
 set read_low [expr { [mean $read_y] < [mean $write_y] }]
 if { !$pins_west } {
-  utl::error FLW 912 "buffer view pins are expected on the west edge"
+  utl::error FLW 1012 "buffer view pins are expected on the west edge"
 }
 
 # Orientation for a pin edge facing east or west and the read port toward
@@ -115,7 +115,7 @@ foreach clock { clk_a clk_b } {
     set shift [expr { ($track_y - $pin_center) % $track_pitch }]
     $inst setLocation $x [expr { $y + $shift }]
     $inst setPlacementStatus FIRM
-    utl::info FLW 913 "[$inst getName]: $orient at [expr { $x / double($dbu) }] [expr { ($y + $shift) / double($dbu) }], pins $face"
+    utl::info FLW 1013 "[$inst getName]: $orient at [expr { $x / double($dbu) }] [expr { ($y + $shift) / double($dbu) }], pins $face"
     set x [expr { $x + $width + $channel }]
   }
   lappend channels [list [expr { [dict get $starts $clock] + $width }] $y \

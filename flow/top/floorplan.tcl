@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { [llength $banks] != 4 } {
-  utl::error FLW 920 "expected four crossing banks, found [llength $banks]"
+  utl::error FLW 1170 "expected four crossing banks, found [llength $banks]"
 }
 set banks [lsort -dictionary -index 0 $banks]
 
@@ -79,7 +79,7 @@ foreach item $banks {x orient} $positions {
   snap_to_tracks $block $inst {scan_in[0]} M4 y
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] placed_x placed_y
-  utl::info FLW 921 "[$inst getName]: $orient at [expr { $placed_x / double($dbu) }] [expr { $placed_y / double($dbu) }]"
+  utl::info FLW 1171 "[$inst getName]: $orient at [expr { $placed_x / double($dbu) }] [expr { $placed_y / double($dbu) }]"
 }
 
 # Plain channels between banks 0-1 and 2-3 hold no cells
@@ -113,7 +113,7 @@ foreach inst [$block getInsts] {
     $inst setOrient R270
     $inst setLocation $x $core_y0
   } else {
-    utl::error FLW 922 "table [$inst getName] is clocked by '$clock'"
+    utl::error FLW 1172 "table [$inst getName] is clocked by '$clock'"
   }
   snap_to_tracks $block $inst {addr_in[0]} M5 x
   snap_to_tracks $block $inst {addr_in[0]} M4 y
@@ -124,7 +124,7 @@ foreach inst [$block getInsts] {
   }
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] placed_x placed_y
-  utl::info FLW 923 "[$inst getName]: [$inst getOrient] at [expr { $placed_x / double($dbu) }] [expr { $placed_y / double($dbu) }]"
+  utl::info FLW 1173 "[$inst getName]: [$inst getOrient] at [expr { $placed_x / double($dbu) }] [expr { $placed_y / double($dbu) }]"
 }
 
 # ----------------------------------------------------------------------------

@@ -37,7 +37,7 @@ foreach net_name { VDD VSS } {
       }
     }
     if { !$near } {
-      utl::warn FLW 933 "[$inst getName]: no $net_name M7 strap within 1 um of its middle"
+      utl::warn FLW 1180 "[$inst getName]: no $net_name M7 strap within 1 um of its middle"
       incr misses
     }
     foreach iterm [$inst getITerms] {
@@ -61,7 +61,7 @@ foreach net_name { VDD VSS } {
           }
         }
         if { !$covered } {
-          utl::warn FLW 934 "[$inst getName]: $net_name row at [expr { $row / double($dbu) }] um has no M8 strap over it"
+          utl::warn FLW 1181 "[$inst getName]: $net_name row at [expr { $row / double($dbu) }] um has no M8 strap over it"
           incr misses
         }
       }
@@ -69,5 +69,5 @@ foreach net_name { VDD VSS } {
   }
 }
 if { $misses > 0 } {
-  utl::error FLW 935 "$misses bank supply rows or middles miss the top straps"
+  utl::error FLW 1182 "$misses bank supply rows or middles miss the top straps"
 }

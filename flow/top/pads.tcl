@@ -70,9 +70,9 @@ foreach {name type} { VDD POWER VSS GROUND } {
     }
   }
   if { $pads == 0 } {
-    utl::error FLW 950 "no M9 strap of $name takes a bump pad"
+    utl::error FLW 1190 "no M9 strap of $name takes a bump pad"
   }
-  utl::info FLW 951 "$name: $pads bump pads on M9, rows at [lmap y $rows { expr { $y / double($dbu) } }]"
+  utl::info FLW 1191 "$name: $pads bump pads on M9, rows at [lmap y $rows { expr { $y / double($dbu) } }]"
 }
 
 source $::env(GULCH_FLOW_DIR)/grid_check.tcl

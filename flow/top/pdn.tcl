@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { $bank == "" } {
-  utl::error FLW 930 "no crossing_bank instance for the grid"
+  utl::error FLW 1200 "no crossing_bank instance for the grid"
 }
 set bank_box [$bank getBBox]
 set bank_y0 [$bank_box yMin]
@@ -59,7 +59,7 @@ set m8_first [expr { $bank_y0 + [lindex [dict get $pin_rows VDD] 0] - $m8_width 
 set m8_offset [expr { ($m8_first - round(1.9 * $dbu)) % $pin_pitch }]
 set m8_spacing [expr { $vss_shift - $m8_width }]
 if { $m8_spacing < round(1.0 * $dbu) } {
-  utl::error FLW 931 "bank VSS pins lie [micron $vss_shift] um from VDD, too close for M8 straps over both"
+  utl::error FLW 1201 "bank VSS pins lie [micron $vss_shift] um from VDD, too close for M8 straps over both"
 }
 
 # M7 pair astride the bank's middle, repeated every 2.7 um over the bank
@@ -68,7 +68,7 @@ set m7_spacing [expr { round(0.336 * $dbu) }]
 set m7_pitch [expr { round(2.7 * $dbu) }]
 set m7_first [expr { $bank_width / 2 - $m7_spacing / 2 - $m7_width }]
 set m7_offset [expr { $m7_first % $m7_pitch }]
-utl::info FLW 932 "M8 offset [micron $m8_offset] um, bank M7 offset [micron $m7_offset] um"
+utl::info FLW 1202 "M8 offset [micron $m8_offset] um, bank M7 offset [micron $m7_offset] um"
 
 # ----------------------------------------------------------------------------
 # Strip grid

@@ -9,5 +9,5 @@ source $::env(GULCH_FLOW_DIR)/scan.tcl
 stitch_scan_chains $::env(SCAN_CHAINS) 5.4 $::env(SCAN_RESET_PINS) $::env(SCAN_KNOWN_INPUTS) $::env(SCAN_FEEDS) $::env(SCAN_BLOCK_LENGTH)
 
 if { [check_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_RESET_PINS) $::env(SCAN_KNOWN_INPUTS) $::env(SCAN_FEEDS)] > 0 } {
-  utl::error FLW 940 "scan chains are broken after stitching"
+  utl::error FLW 1210 "scan chains are broken after stitching"
 }
