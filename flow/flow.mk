@@ -193,7 +193,10 @@ bank-views: $(FLOW_BUILD)/bank/crossing_bank.lef $(BANK_VIEWS)
 TOP_RESULTS     = $(call flow_results,top,gulch_idb)
 TOP_NETLIST    ?= $(BUILD)/synth/gulch_idb/synth.v
 TOP_SDC        ?= constraints/gulch_idb.func.sdc
-TOP_HOOKS       = $(wildcard flow/top/*.tcl flow/top/config.mk) flow/scan.tcl flow/repeaters.tcl flow/dont_use.tcl tools/pnr_setup.tcl tools/pnr_rc.tcl
+# Every stage of the top times the banks through their views, so a new view
+# redoes the stages even where the floorplan comes out the same.
+TOP_HOOKS       = $(wildcard flow/top/*.tcl flow/top/config.mk) flow/scan.tcl flow/repeaters.tcl flow/dont_use.tcl tools/pnr_setup.tcl tools/pnr_rc.tcl \
+                  $(FLOW_BUILD)/bank/crossing_bank.lef $(BANK_VIEWS)
 
 # Run-time copy of the table's abstract
 # The kit's abstract draws its M4 obstruction flush with the 24 nm pins on

@@ -9,6 +9,9 @@
 # section), before the stock repair looks at what is left.
 estimate_parasitics -placement
 
+# The stage applies the approved list only after this hook, so the hook
+# applies it first.
+set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $::env(REPEATER_BARRED_CELLS)
 repair_design -max_wire_length $::env(REPEATER_SPACING) \
   -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
