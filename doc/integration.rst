@@ -284,11 +284,10 @@ gulch_idb, which contain the banks. The bank's views serve hierarchical timing a
 checks, and its functional views are those that the top was laid out and timed with.
 Each view is rebuilt when the content of the final layout that it comes from changes.
 
-From release 1.2 on, the chip takes the top's views from the first ECO's layout
-(``make eco1-views``, in build/views/gulch_idb_eco1) and the bank's views of release
-1.1, which the ECO leaves unchanged. The ECO changes no port, pin, outline or clock
-tree of the top, so the abstract and the pin plan are those of release 1.1. The
-following table lists the views of a level LEVEL, in either folder.
+Release 1.3 builds the top again from its RTL, so the chip takes both levels'
+views from the same build. Release 1.2's views (the first ECO's top and release
+1.1's bank) are rebuilt from the commit of release 1.2. The following table lists
+the views of a level LEVEL.
 
 ============================  ==========================================================
 File                          Content and source
@@ -334,8 +333,8 @@ gds_check.txt beside the views. The check requires the following:
 - The GDS has one top cell, named after the level, and its bounding box and die
   outline equal the SIZE of the level's LEF at the LEF's origin.
 - Every shape lies on a layer and datatype that the platform's KLayout technology
-  names in its stream-out map or its layer properties, or on 31/0, which holds the
-  placement blockages (section 11).
+  names in its stream-out map or its layer properties. The stream-out reads a
+  run-time copy of that technology which leaves the DEF's placement blockages out.
 - The top holds a crossing_bank cell with layout, placed as often as the netlist has
   banks, and every cell of the bank's own GDS is found in it with the same distinct
   shapes and placements.
@@ -347,8 +346,9 @@ gds_check.txt beside the views. The check requires the following:
 cut off in its first pin, a fast view that carries the slow figures, an SDC that
 sources a file, and three small GDS files written at run time. The first is a top of
 the wrong outline with a layer outside the kit, empty banks and no table, the second
-a top whose bank is not the bank's GDS and is placed three times, and the third the
-bank's GDS handed off as the top.
+a top whose bank is not the bank's GDS and is placed three times, the third the
+bank's GDS handed off as the top, and the fourth the bank's GDS with one shape on
+layer 31/0.
 
 The following table gives the clock-to-output figures of a few outputs of the top's
 views built from the r12 layouts, at the least clock slew and load of each table.
@@ -379,11 +379,6 @@ The views stand for the block within the limits below.
 - Each timing view models one mode. LEVEL_CORNER.lib holds functional mode and
   LEVEL_shift_CORNER.lib shift mode, and each is valid only with scan_en and
   scan_mode held as its constraints hold them (0 for functional, 1 for shift).
-- The GDS of both levels holds the floorplan's placement blockages (the halos around
-  the memories) as shapes on layer 31/0, which the platform's layer map does not name
-  (two in the bank, two more in the top). They are no mask data. The GDS read-back
-  of ``make views-check`` allows this one layer beyond the map, and the chip may drop
-  it.
 - In the top's GDS the standard cells and vias that the bank also uses carry each of
   their shapes twice, because the merge adds the bank GDS's copy of each such cell
   to the one already read. The shapes coincide exactly.
