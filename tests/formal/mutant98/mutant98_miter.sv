@@ -281,7 +281,9 @@ module mutant98_miter
   end
 
   // A late flush ends only after a clear of the side, and the peer's beat
-  // counts have crossed at their cleared value by its last cycle.
+  // counts have crossed at their cleared value by its last cycle. Both are
+  // asserted at the bank's writers under the top's reset control in
+  // mutant98_flush. The first is proved there, the second only to a bound.
 `ifndef MUTANT98_OPEN
   always_comb begin
     if (last_late) begin
