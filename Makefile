@@ -134,7 +134,8 @@ signoff:
 	signoff run signoff/gulch_idb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full || status=1; \
 	for check in check-cells views-check flat-timing scan-check x-check checks-bad formal-mutant98 \
 		formal-mutant98-bad saturation-bench saturation-bench-bad saturation-bench-mutant \
-		cell-bars cell-bars-bad; do \
+		cell-bars cell-bars-bad formal-mutant98-assumptions formal-mutant98-assumptions-bad \
+		formal-mutant98-assumptions-counts; do \
 		$(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
