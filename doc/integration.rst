@@ -99,7 +99,15 @@ reset domain is released (Gulch-IDB interface specification, section 10).
 
 No order is needed among the three reset pins. At power-on both domains are in reset,
 and the flush handshake runs in both directions whichever domain is released first
-(Gulch-IDB interface specification, section 10.4). After its pin rises, a domain
+(Gulch-IDB interface specification, section 10.4). The two domain resets must then
+be low together: neither pin may rise before its own clock has had 4 edges after the
+third edge of the other clock in reset. The acknowledge flag of the flush has no
+reset of its own, and a formal check of the bank under the block's reset control
+found that a side released earlier can see a stale acknowledge and clear its
+crossing registers before the other side has flushed (``make
+formal-mutant98-assumptions-bad``, case flush_short). The interface specification
+does not state this rule. The check covers power-on; a later reset of one domain
+alone lies beyond the 100 steps to which the second half of that check is bounded. After its pin rises, a domain
 walks its path table for 2048 cycles, and its tready rises no later than edge
 4 + 2048 + 16 once the other domain has finished its flush. The ring node forwards
 words during its own reset, so rst_cfg_n can be released before or after the domain
