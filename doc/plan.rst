@@ -529,7 +529,7 @@ credit return                                2 destination + 8 source cycles
 staging FIFO                                 6 entries per bank, the push round trip
 drop FIFOs                                   16 records, hold at 4 or more
 top's own cells, banks excluded              39,000 at most, near 30,000
-cells in all, four banks and the top         98,605 synthesized, 117,174 placed
+cells in all, four banks and the top         98,605 synthesized, 110,391 placed
 A-side ports                                 360 ps input and output delay
 B-side ports                                 400 ps input and output delay
 ring ports                                   2.5 ns of 5 ns
@@ -542,9 +542,10 @@ SLVT share                                   32% of the cells
 
 The requirements estimate the design at about 101,000 cells. At PATHS = 8, the
 lowest value that the specification accepts, synthesis gives 98,605 cells (run r08)
-and placement 117,174 (run r12), which is the planned size from here on. The
-following table gives the parts of the difference of 18,569 cells, by the stage
-counts of run r12, with each bank's figure taken four times.
+and placement 117,174 (run r12). Release 1.3 places 110,391 (run r19), which is the
+planned size from here on; section 10.1 gives its classes. The following table
+gives the parts of the difference of 18,569 cells of run r12, by its stage counts,
+with each bank's figure taken four times.
 
 =================================================  ========  ========  ========
 Part                                                    Top     Banks     Total
@@ -565,7 +566,7 @@ in each bank.
 10.1 Cells added by the layout
 ------------------------------
 
-Four banks and the top of release 1.2 held 24,357 cells that the layout added
+Four banks and the top of release 1.2 held 32,358 cells that the layout added
 to the synthesized netlists (run r17). The following table gives each class,
 what caused it, and the change of release 1.3 that was to remove it, with the
 reason. Run r18 records the trials and run r19 the release.
@@ -622,7 +623,7 @@ PATHS                               8 to 24             8                       
 bank cells, synthesized             22,000              16,749 (4,904 registers)        r08
 top cells, synthesized              39,000 at most      31,609                          r08
 cells in all, synthesized           nearest 101,000     98,605                          r08
-cells in all, placed                117,174             117,174                         r12
+cells in all, placed                110,000 (goal)      110,391                         r19
 bank core                           53%, 2:1            129.60 x 64.80 um, 53.1%        r05
 bank die                                                131.76 x 66.96 um               r05
 bank utilization after placement    53%                 55% (4,587 um2)                 r05
@@ -631,16 +632,16 @@ top utilization after placement                         51% (49,511 um2)        
 corridors                           22 um               22.14 um, 758 tracks            r05
 corridor signals at the west mouth  70% of the tracks   531 and about 10 scan, 71%      r05
 channels between banks              12 um or less       12.000 um                       r05
-corridor routing overflow           0                   13 edges one track over         r12
+corridor routing overflow           0                   42 edges one track over         r19
 setup WNS bank, clk_a and clk_b     >= 0                +39 ps, +44 ps (estimate)       r05
 setup WNS top, clk_a                >= 0                +29 ps (estimate)               r05
 setup WNS top, clk_b and clk_cfg    >= 0                +82 ps, +1,351 ps (estimate)    r05
-setup WNS bank, routed              >= 0                +14.6 ps (sign-off)             r12
-setup WNS top, routed               >= 0                +36.8 ps (sign-off)             r12
+setup WNS bank, routed              >= 0                +11.4 ps (sign-off)             r19
+setup WNS top, routed               >= 0                +57.0 ps (sign-off)             r19
 utilization, bank routed                                57.6% with macros               r12
-hold WNS                            >= 0                +3.5 ps bank, +8.1 ps top       r12
-SLVT share, bank and top            <= 32%              7.1%, 6.1% (routed)             r12
-static IR drop, top and bank        2.5%, 0.5%          2.13%, 0.39%                    r12
+hold WNS                            >= 0                +6.5 ps bank, +7.5 ps top       r19
+SLVT share, bank and top            <= 32%              6.3%, 5.2% (routed)             r19
+static IR drop, top and bank        2.5%, 0.5%          2.11%, 0.39%                    r19
 power grid                          connected           check_power_grid passes         r05
 scan chains 0 to 7                                      3,134 (clk_a), 3,132 (clk_b)    r12
 scan chains 8, 9 and 10                                 3,134, 3,135 and 179 flops      r12

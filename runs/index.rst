@@ -40,7 +40,7 @@ r15     sign-off, ECO       gulch_idb-eco1   +36.4        0.000     +7.5        
 r16     sign-off            crossing_bank    +14.6        0.000     +3.5      0         0     as r12, release bars
 r16     sign-off            gulch_idb        +36.8        0.000     +8.1      13        0     as r12, same DEF and GDS
 r16     release 1.2         gulch_idb-eco1   +36.4        0.000     +7.5                0     8,407 logic, 48,884, release bars
-r17     classes of cells    both             as r16                                           24,357 layout cells by cause
+r17     classes of cells    both             as r16                                           32,358 layout cells by cause
 r18     routed, trials      crossing_bank    +11.4        0.000     +6.5                      3,266 logic, 19,388 (e8)
 r18     routed, trials      gulch_idb        +41.5        0.000     +8.3                      8,011 logic, 46,867 (e7, e8)
 ======  ==================  ===============  ===========  ========  ========  ========  ====  ===========================

@@ -36,7 +36,7 @@ repeaters, design      8             0.6      2,493         287.3
 clock tree cells       233           38.5     648           113.0
 =====================  ============  =======  ============  =======
 
-Four banks and the top hold 24,357 layout cells of the 130,712 routed ones.
+Four banks and the top hold 32,358 layout cells of the 130,712 routed ones.
 Synthesis placed the bank's 304 and the top's 1,837 clock gates as ICGx1, and
 the tree step resized them up, which added 11.7 um2 in the bank and 150.8 um2
 in the top.
