@@ -43,6 +43,8 @@ r16     release 1.2         gulch_idb-eco1   +36.4        0.000     +7.5        
 r17     classes of cells    both             as r16                                           32,358 layout cells by cause
 r18     routed, trials      crossing_bank    +11.4        0.000     +6.5                      3,266 logic, 19,388 (e8)
 r18     routed, trials      gulch_idb        +41.5        0.000     +8.3                      8,011 logic, 46,867 (e7, e8)
+r19     sign-off            crossing_bank    +11.4        0.000     +6.5      0         0     3,266 logic, 19,388, release bars
+r19     release 1.3         gulch_idb        +57.0        0.000     +7.5      42        0     7,954 logic, 46,459, goals missed
 ======  ==================  ===============  ===========  ========  ========  ========  ====  ===========================
 
 The records below give cause, fix and figures for each run.
@@ -67,3 +69,4 @@ The records below give cause, fix and figures for each run.
    r16_release_1_2
    r17_added_cells_release_1_2
    r18_recovery_trials
+   r19_release_1_3

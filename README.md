@@ -12,36 +12,44 @@ on a yield-approved cell list: the top gulch_idb, a strip of 889.92 x 111.24
 um, and the partition crossing_bank, placed four times, with 18 SRAM macros
 in all.
 
-![Routed top level of release 1.2: four banks in a row, path tables at the center, with the west mouth and the center enlarged](runs/gulch_idb_eco1_routed.png)
+![Routed top level of release 1.3: four banks in a row, path tables at the center, with the west mouth and the center enlarged](runs/gulch_idb_routed.png)
 
-**Release 1.2, commit f512c55.** Release 1.2 is release 1.1 with one
-functional ECO: the 14 drop counters stop at 0xFFFF instead of wrapping
-(interface specification, sections 5 and 9.3). The ECO is a script stage on
-the routed top of release 1.1, whose RTL, bench, constraints and layout
-scripts stay as they were; its RTL and bench changes are patches in eco/.
-A fresh clone of commit fb5fc32 was built by `make signoff`: both release
-levels, the ECO and every own check (run r16). The bank, the release 1.1 top
-and the ECO (configuration gulch_idb-eco1) each gave SIGNOFF PASS, the
-rebuilt release matched the DEF and GDS digests of run r12, and then the bank
-and the ECO gave SIGNOFF PASS under the release bars. Every own check passed
-but the formal check of mutant 98, which stopped at copying its sources
-through the linked build folder; commit f512c55 mends that step alone, and
-the check then passed on the same build. The hand-off views of release 1.2
-are the ECO'd top's and the bank's of release 1.1. Every figure below comes
-from run r16 unless its row names another run. The sign-off command is a tool
-the project needs; tools/ names the other tools and the steps they run.
+**Release 1.3, commit 74def1e; records at the README's commit.** Release 1.3
+has the function of release 1.2 (its RTL and bench, held by the
+specification's lock) and a new layout that adds fewer cells. It was built by
+`make signoff` in a fresh clone (run r19). The bank gives SIGNOFF PASS, full
+and under the release bars. The top gives SIGNOFF FAIL on two goals of this
+release alone, its cell area (7,954.0 um2 against at most 7,800) and the
+bridge's power (207.09 mW against at most 207.0); all of its other 28 checks
+pass. The placed and routed cell bars of the project's cell report are missed
+too. The top is therefore not signed off as release 1.3; its layout, views
+and every other figure are the release's. Every figure below comes from run
+r19 unless its row names another run. The sign-off command is a tool the
+project needs; tools/ names the other tools and the steps they run. Release
+1.2 (commit f512c55, the first ECO on the routed top of release 1.1) is
+rebuilt from its own commit.
 
-Changes from release 1.1 (commit e0b5c64, runs r12 and r13):
-- Drop counters saturate (ECO, run r15 and r16): 1,272 cells added, 1,020
-  removed, no cell of the release moved or resized; the drops run of the
-  patched bench drives one counter of each direction past 65,535 drops.
-- Hand-off: the GDS of both levels is read back, shift-mode Liberty is built
-  for both levels at three corners, and the routed report has a bar that a
-  bad input fails.
-- Mutant 98 of the top has a formal check (`make formal-mutant98`), proved
-  under two assumptions on the flush protocol that are not proved.
-- The plan gives the planned size as the 117,174 placed cells of run r12,
-  with the parts of the difference to the synthesized 98,605.
+Changes from release 1.2 (runs r17 to r19):
+- The RTL and bench of release 1.2 are now the source; the first ECO, its
+  patches, stage and configuration are retired.
+- Layout recovery: the bank's hold aim of 15 ps falls to 6 ps, and the routed
+  ECO mends every end under the aim on extracted wires; the buffer memories'
+  write clock hangs one tree level up; port buffers are BUFx2 RVT; placement
+  buys no buffers of its own, and the top's long wires get BUFx4 or larger at
+  most 150 um apart before the stock repair. Run r18 gives the ten trials,
+  kept and taken back.
+- Bank cell area 3,360.0 to 3,266.4 um2, top 8,406.7 to 7,954.0 um2, placed
+  cells 117,426 to 110,391, routed cells 130,712 to 124,011, bridge power
+  208.65 to 207.09 mW.
+- A saturation bench of its own takes all 14 drop counters past 65,535
+  drops and fails on the release 1.1 RTL and on a one-counter mutant.
+- The formal check of mutant 98 now asserts its flush assumptions on the
+  whole bank under the top's reset control: the first is proved, the second
+  bounded to 100 steps. It also found a power-on reset rule that the
+  specification does not state (integration notes, section 3).
+- The hand-off GDS holds only the platform's layers, make's stamps are keyed
+  by paths relative to the project or the build folder, and every flow script
+  has message numbers of its own.
 
 ## Targets and results
 
@@ -52,74 +60,96 @@ figures through it are estimates.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput A to B | at least 120 Gb/s | 128.00 Gb/s | r16 (bench workload) |
-| Throughput B to A | at least 120 Gb/s | 127.97 Gb/s | r16 |
-| A side first burst | at least 139.4 Gb/s | 140.81 Gb/s | r16 |
-| Setup, clk_a 909 ps, clk_b 1000 ps, clk_cfg 5000 ps, SS with OCV | no violation | bank +14.6 ps, top +36.4 ps; flat +36.0 ps (func), +306.9 ps (shift) | r16 |
-| Hold at SS and FF | no violation | bank +3.5 ps, top +7.5 ps; flat +7.4 ps | r16 |
-| Scan shift mode at 100 MHz | timed, chains shift | shift mode signed off at both levels; 11 chains shift, longest 3,135 flops | r16 |
-| Strip aspect ratio | 8:1 | 889.92 x 111.24 um, 8.0:1 | r16 |
-| Outline | bank at most 8,850 um2, top at most 99,200 um2 | 8,822.6 um2, 98,994.7 um2 | r16 |
+| Throughput A to B | at least 120 Gb/s | 128.00 Gb/s | r19 (bench workload) |
+| Throughput B to A | at least 120 Gb/s | 127.97 Gb/s | r19 |
+| A side first burst | at least 139.4 Gb/s | 140.81 Gb/s | r19 |
+| Setup, clk_a 909 ps, clk_b 1000 ps, clk_cfg 5000 ps, SS with OCV | no violation | bank +11.4 ps, top +57.0 ps; flat +36.4 ps (func), +273.1 ps (shift) | r19 |
+| Hold at SS and FF | no violation | bank +6.5 ps, top +7.5 ps; flat +7.5 ps | r19 |
+| Scan shift mode at 100 MHz | timed, chains shift | shift mode signed off at both levels; 11 chains shift, longest 3,135 flops | r19 |
+| Strip aspect ratio | 8:1 | 889.92 x 111.24 um, 8.0:1 | r19 |
+| Outline | bank at most 8,850 um2, top at most 99,200 um2 | 8,822.6 um2, 98,994.7 um2 | r19 |
 | Partition shape and utilization | about 2:1 at 53% | 129.60 x 64.80 um core, 53.1% placed | r05 |
-| Channels between partitions | at most 12 um | 12.000 um | r16 |
-| Layers | banks M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | r16 |
-| Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.39%, top 2.13% (VSS) | r16 |
-| Banned cells | none, ECO and hold buffers included | 0 in both routed netlists | r16 |
-| SLVT share | at most 32% | 7.1% bank, 6.1% top (routed) | r16 |
-| Size | about 101,000 cells, 18 SRAMs | 98,605 synthesized and 117,174 placed (18,211 x 4 + 44,330, r12); 130,712 routed (20,457 x 4 + 48,884); 18 SRAMs | r16 |
-| DRC and LVS | clean | pass at both levels | r16 |
-| Mutants | 85% of all, 70% in control | bank 29/30 and 20/20, top 30/30 and 19/20 | r16 |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | r16 |
-| Power, workload | reported | bank 43.00 mW, 208.65 mW for the whole bridge (TT), the banks' runs included | r16 |
+| Channels between partitions | at most 12 um | 12.000 um | r19 |
+| Layers | banks M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | r19 |
+| Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.39%, top 2.11% (VSS) | r19 |
+| Banned cells | none, hold buffers included | 0 in both routed netlists | r19 |
+| SLVT share | at most 32% | 6.3% bank, 5.2% top (routed) | r19 |
+| Size | about 101,000 cells, 18 SRAMs | 98,605 synthesized, 110,391 placed (17,869 x 4 + 38,915), 124,011 routed (19,388 x 4 + 46,459); 18 SRAMs | r19 |
+| DRC and LVS | clean | pass at both levels | r19 |
+| Mutants | 85% of all, 70% in control | bank 29/30 and 20/20, top 30/30 and 19/20 | r19 |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | r19 |
+| Power, workload | reported | bank 42.91 mW, top level 35.44 mW, 207.09 mW for the whole bridge (TT) | r19 |
+
+The goals of release 1.3 stand in the sign-off configurations (cell area,
+power) and in the project's cell report (`make cell-bars`). The following
+table compares them with release 1.2.
+
+| Goal | Release 1.2 (r16) | Goal | Release 1.3 (r19) |
+| --- | --- | --- | --- |
+| gulch_idb cell_area_um2 | 8,406.7 | at most 7,800 | 7,954.0, missed by 154.0 (2.0%) |
+| crossing_bank cell_area_um2 | 3,360.0 | at most 3,280 | 3,266.4, met |
+| placed cells, four banks and the top | 117,426 | at most 110,000 | 110,391, missed by 391 |
+| routed cells, four banks and the top | 130,712 | at most 121,000 | 124,011, missed by 3,011 |
+| power_mw, the bridge, workload, TT | 208.65 | at most 207.0 | 207.09, missed by 0.09 |
 
 ## What is closed and what is open
 
 Closed: the specification and its review table, the protocol models, the RTL
-of both levels (frozen at commit 8731af9, held by the specification's lock),
-the testbench (twelve runs), the approved cell list and the cell-use report,
-constraints for both modes, synthesis, the layout of both levels to GDS with
-scan, clock trees, routing and a scripted ECO stage, the first functional
-ECO with its own sign-off configuration, the hand-off views of both levels
-(`make views`, `make eco1-views`, read back by `make views-check`), the whole
-sign-off of crossing_bank, gulch_idb and gulch_idb-eco1 (SIGNOFF PASS, run
-r16), and the project's own checks on the same layouts: flat timing of both
-levels together in both modes at SS and FF, scan shift through all eleven
-chains, the four-state check on the RTL, the synthesized and the final
-netlists (scan outputs included), cell use, the views' read-back with the GDS,
-the rebuilt release against its digests and the ECO's saturation cases on the
-release RTL and a mutant. Nothing is pending. The records are
-runs/r14_release_1_1_rebuilt.rst, runs/r15_eco1_saturating_counters.rst and
-runs/r16_release_1_2.rst.
+of both levels and the testbench (held by the specification's lock), the
+approved cell list and the cell-use report, constraints for both modes,
+synthesis, the layout of both levels to GDS with scan, clock trees, routing
+and a scripted ECO stage, the hand-off views of both levels (`make views`,
+read back by `make views-check`), the crossing bank's whole sign-off (SIGNOFF
+PASS, full and under the release bars, run r19), every check of the top but
+its cell area and power goals, and the project's own checks on the same
+layouts: flat timing of both levels together in both modes at SS and FF, scan
+shift through all eleven chains, the four-state check on the RTL and the
+netlists, cell use, the views' read-back with the GDS, the saturation bench
+with its two bad cases, and the formal check of mutant 98 with the first of
+its flush assumptions. The records are runs/r17_added_cells_release_1_2.rst,
+runs/r18_recovery_trials.rst and runs/r19_release_1_3.rst.
 
-Open:
-- The top's global route leaves 13 edges one track over the adjusted
-  capacity, beside the tables' pin edges, where the M5 straps' via stacks take
-  M4 tracks; detailed routing is clean (runs/gulch_idb_congestion.png, run
-  r12; the ECO reroutes only its own nets).
-- Placed cells are 117,174 against the about 101,000 of the requirements; the
-  plan now takes the placed figure as the planned size and gives its parts
-  (mostly repeaters along the strip).
+Open (run r19, each after the trials of run r18):
+- The top's cell area is 7,954.0 um2 against the goal of 7,800. The shared AB
+  write bus (one net a bit from the center to all four banks) starts about
+  1 ns short behind the tree and setup repair rebuilds its repeaters; input
+  ports still take about four hold cells a bit at the top (1,765 cells); the
+  tree step sizes the clock gates up (130 um2).
+- The bridge's power is 207.09 mW against at most 207.0 (35.44 mW top level,
+  42.91 mW each bank), 0.04% over. Fewer hold cells and RVT port buffers took
+  1.56 mW off; power recovery behind the tree (run r18, trial e5) cost area
+  and gave nothing.
+- Placed cells are 110,391 against 110,000 and routed cells 124,011 against
+  121,000 (`make cell-bars` fails, as it must).
+- The second flush assumption of the mutant 98 miter (the peer's counts are
+  zero at the end of every late flush) holds to 100 steps from power-on only;
+  its unbounded run stops at its 30-minute limit
+  (`make formal-mutant98-assumptions-counts` fails).
+- These items cannot stand as rows of their own: sign-off takes one list of
+  open items, and the specification's lock holds it (tb/pending) with a
+  single row for a change under way. They are listed here and in run r19.
+- The top's global route leaves 42 gcell edges one track over the adjusted
+  capacity (19 on M2, 19 on M4, 4 on M6), against 13 in release 1.2; detailed
+  routing is clean and the routing check passes
+  (runs/gulch_idb_congestion.png).
 
 Known weaknesses:
-- The saturation case takes two of the 14 counters to their limit (A to B
-  HEC, B to A disabled); a fault in the limit of one of the other twelve alone
-  would pass the bench.
-- Mutant 98 (99 in the ECO's numbering, a writer's seen count during the late
-  flush) survives the bench. The formal check proves the writer's outputs
-  equal with and without it only under two assumptions on the flush protocol,
-  which are argued from the reset control and not proved; without them the
-  writer alone does differ.
+- The saturation bench forces the drop inputs of the credit return units;
+  no drop of it comes through the streams, the ingress checks or the banks'
+  records, which the locked bench drives, and it runs on RTL only.
+- Mutant 98 survives the bench. Its formal check stands on the two domain
+  resets overlapping at power-on, which the specification does not state: a
+  counterexample shows a stale acknowledge letting one side clear before the
+  other has flushed when they do not (integration notes, section 3).
 - No crosstalk analysis was made; the router's noise cures over the banks are
   off, since no limit asks for them.
 - The scan links into the banks get no timing repair for the functional
-  period, since the bank's view has no setup arc on its scan inputs; flat
-  timing reads +36.0 ps on the worst of them, the worst path of that run.
+  period, since the bank's view has no setup arc on its scan inputs.
 - The bench's first-choice case stops a clock outside reset, which the
   specification does not address.
-- The hand-off GDS of both levels carries the placement blockages on layer
-  31/0, outside the platform's layer map; the read-back allows that layer.
-- The stamps that decide what make redoes are keyed by absolute path, so a
-  build folder used from another checkout path rebuilds every level.
+- The layout is deterministic at a fixed thread count, but a small change to
+  the bank's views or to one repair setting moves the top by up to 120 um2
+  (run r18).
 
 ## Build and test
 
@@ -129,31 +159,29 @@ Yosys, Verilator, KLayout, OpenROAD-flow-scripts with its asap7 platform in
 tools, which tools/README.rst names with their versions and steps.
 
 The test command is `bash .ci/run`. It runs `make ci`: the cell-list checks,
-the bench with coverage and mutants at both levels, the first ECO's bench on
-its patched copy (lock, design and bench), synthesis, the bank through global
-placement with the floorplan and early sign-off checks of both levels, and
-equivalence of the placed bank netlist. It ends with a passed and failed
-count. On commit 6b95b90, in a fresh clone with an empty HOME, it passed 7
-steps in 13 minutes while a sign-off run of four jobs shared the machine.
+the bench with coverage and mutants at both levels, synthesis, the bank
+through global placement with the floorplan and early sign-off checks of both
+levels, and equivalence of the placed bank netlist. It ends with a passed and
+failed count. On commit f64395e, in a fresh clone with an empty HOME, it
+passed 6 steps in 13 minutes while sign-off runs shared the machine.
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the whole sign-off of each level (bank first) and the project's own checks,
-then builds the first ECO on the release's routed top, its views and its
-sign-off run with the bank's views, and its own checks. It fails when any of
-them fails. Run r16 took 2 hours 21 minutes (layout at 8 threads, each
-sign-off run at 4 jobs) on a 15-core machine, 71 minutes of it for the
-release levels (run r14). `make signoff SIGNOFF_FLAGS=--release` applies the
-release bars. A stage is redone when the content of one of its inputs
-changes, not its date.
+and fails when any of them fails. Run r19 took 69 minutes on a 15-core machine
+(layout at 8 threads, each sign-off run at 4 jobs). `make signoff
+SIGNOFF_FLAGS=--release` applies the release bars. A stage is redone when the
+content of one of its inputs changes, not its date; the stamps are keyed by
+paths relative to the project or the build folder, so a checkout elsewhere
+that uses the same build folder redoes only what changed.
 
 Other targets: `make lib`, `make synth`, `make place`, `make flow-bank-final`,
 `make bank-views`, `make flow-top-final`, `make cell-use`, `make
-stage-cells`, `make routed-pictures`, `make routed-reports`, `make views`,
+stage-cells`, `make added-cells` (the layout's cells by cause), `make
+cell-bars`, `make routed-pictures`, `make routed-reports`, `make views`,
 `make views-check`, `make flat-timing`, `make scan-check`, `make x-check`,
-`make checks-bad`, `make model` (the protocol models, outside CI), `make
-bench`; for the ECO `make eco1-src`, `make synth-eco1`, `make eco1`, `make
-eco1-views`, `make eco1-checks`, `make eco-bench-bad`, `make eco-bench-mutant`
-and `make eco1-signoff`; `make release-check`, `make formal-mutant98`.
+`make checks-bad`, `make saturation-bench`, `make formal-mutant98`, `make
+formal-mutant98-assumptions`, `make model` (the protocol models, outside CI)
+and `make bench`.
 
 runs/signoff.csv holds the figures that the sign-off command writes with
 `--record`; it is generated and committed as written.
@@ -174,9 +202,9 @@ runs/signoff.csv holds the figures that the sign-off command writes with
 | flow/ | floorplan, pins, grid, scan, placement, clock tree, ECO and report scripts of both levels |
 | scripts/ | cell list, memory views, cell use, floorplan check, pictures, CI |
 | tools/ | set-up of the team's synthesis, layout, simulation and equivalence tools |
-| eco/ | patches of the first ECO, its changed registers, the digests of release 1.1 |
-| signoff/ | sign-off configurations, the specification's limits, the ECO's frozen exceptions |
+| signoff/ | sign-off configurations and the specification's limits |
 | doc/ | specification, implementation plan, review table, integration notes |
 | runs/ | run list and records |
 | tests/cases/ | bad inputs of the project's own checks |
-| tests/formal/ | formal check of mutant 98 |
+| tests/saturation/ | directed bench of the 14 drop counters |
+| tests/formal/ | formal check of mutant 98 and its flush assumptions |
