@@ -112,8 +112,8 @@ so the totals rose. Taken back.
 
 Hold on global routes only, with power recovery (e5). The hold cells came out
 as many, and recovery made cells slower that setup repair on global routes then
-sized up again: the top's area rose to 8,257.5 um2. Taken back; the plain
-repair_recover_power helper of the stock flow also stops with several
+sized up again: the top's area rose to 8,257.5 um2. Taken back; the stock
+flow's own power recovery (recover_power_helper) also stops with several
 corners, as it reports power without naming one.
 
 Setup aim of 4 ps at the top (e9). The top's area rose to 8,134.9 um2 and its

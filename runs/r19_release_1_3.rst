@@ -105,7 +105,10 @@ IR drop, bank and top          0.39%, 2.13%    0.39%, 2.11%
 SLVT share, bank and top       7.1%, 6.1%      6.3%, 5.2%
 =============================  ==============  ==============
 
-The bank spends 3.2 ps of setup. Its worst setup and hold ends in trial e2
+No constraint, exception, derate or uncertainty changed. One flow margin
+did: the bank's hold aim on placement and global routes fell from 15 to 6 ps,
+while the routed ECO's aim on extracted wires rose from 5 to 6 ps and now
+mends every end under it, not only misses. The bank spends 3.2 ps of setup. Its worst setup and hold ends in trial e2
 were both its write-data input ports, whose 200 ps share holds the slower
 port buffer and the hold cells. Its hold rises with the 6 ps aim that the
 routed ECO keeps. The top's setup rises because its write bus

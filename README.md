@@ -134,6 +134,11 @@ Open (run r19, each after the trials of run r18):
   (runs/gulch_idb_congestion.png).
 
 Known weaknesses:
+- The bank's hold aim on placement and global routes is a flow margin, and
+  it was lowered from 15 to 6 ps; the routed ECO's aim, on extracted wires,
+  rose from 5 to 6 ps, and the bank's signed-off hold rose from +3.5 to
+  +6.5 ps (flat +7.5 ps). The release's rule that no flow margin is loosened
+  may be read as barring the first change; the record gives both.
 - The saturation bench forces the drop inputs of the credit return units;
   no drop of it comes through the streams, the ingress checks or the banks'
   records, which the locked bench drives, and it runs on RTL only.
