@@ -37,7 +37,8 @@ on the same tree at commit 4313825.
      fail power_mw: 207.09 (at most 207)
    release bars, same build:
    SIGNOFF PASS crossing_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   (the top under the release bars: not ended when this record was written)
+   SIGNOFF FAIL gulch_idb (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+     record 18 of 18 items passed; the same two goals fail
 
 3 Goals and added cells
 =======================

@@ -21,7 +21,7 @@ specification's lock) and a new layout that adds fewer cells. It was built by
 and under the release bars. The top gives SIGNOFF FAIL on two goals of this
 release alone, its cell area (7,954.0 um2 against at most 7,800) and the
 bridge's power (207.09 mW against at most 207.0); all of its other 28 checks
-pass. The placed and routed cell bars of the project's cell report are missed
+pass, and under the release bars all 29 others, the record among them. The placed and routed cell bars of the project's cell report are missed
 too. The top is therefore not signed off as release 1.3; its layout, views
 and every other figure are the release's. Every figure below comes from run
 r19 unless its row names another run. The sign-off command is a tool the
