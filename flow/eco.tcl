@@ -15,11 +15,35 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The timer reads an extraction only through a parasitics file. Without the
 # round trip the repair and both reports used estimated wires, which read the
 # top's routed hold as -8.0 ps where the extracted wires give +7.6 ps.
+# The router's extraction reads every via as a short, which a long net with
+# repeaters pays for at each stage. With ECO_OPEN_EXTRACTION set, the ECO
+# times on OpenROAD's extraction of its DEF instead, as sign-off extracts
+# (see extract_open.tcl).
 proc extract_routed { } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  write_spef $spef
+  if { [info exists ::env(ECO_OPEN_EXTRACTION)] && $::env(ECO_OPEN_EXTRACTION) } {
+    set def $::env(RESULTS_DIR)/5_4_eco_extract.def
+    write_def $def
+    set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+    set log $::env(LOG_DIR)/5_4_eco_extract.log
+    file delete $spef
+    if { [catch { exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+                    $::env(OPEN_EXTRACTION_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+                    $::env(GULCH_FLOW_DIR)/extract_open.tcl >& $log } err] } {
+      utl::error FLW 1073 "OpenROAD's extraction failed (see $log): $err"
+    }
+    set done [open $log]
+    set finished [regexp {extract_open: wrote} [read $done]]
+    close $done
+    if { !$finished || ![file exists $spef] } {
+      utl::error FLW 1074 "OpenROAD's extraction wrote no parasitics (see $log)"
+    }
+    file delete $def
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   read_spef $spef
 }
 
@@ -31,43 +55,38 @@ report_checks -path_delay max -group_path_count 3 -format end
 utl::info FLW 1070 "routed: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
 
 # ----------------------------------------------------------------------------
-# Repair round
+# Legalisation and incremental routing of a round's changes
 # ----------------------------------------------------------------------------
 
-# Only misses are mended: unchanged cells stay where they are, new and resized
-# cells are legalised among them, and only the nets whose pins changed or
-# moved lose their wires before the router takes them again. Slew and load
-# are judged on the extracted wires, which read long nets slower than the
-# global route did.
-set block [ord::get_db_block]
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-}
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-set changed [expr { [llength [$block getInsts]] != [dict size $before] }]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [$inst getMaster] } {
-    set changed 1
-    break
+# Masters and places of every cell, before a round's edits
+proc cell_snapshot { } {
+  set snap {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snap [$inst getName] [list [$inst getMaster] [$inst getLocation]]
   }
+  return $snap
 }
 
-# Hold is mended up to the level's routed aim, not only where it fails,
-# because the placed repair aims lower and leaves extraction the rest.
-set hold_aim $::env(ECO_HOLD_MARGIN)
-if { $changed || $setup_before < 0 || $hold_before < $hold_aim } {
-  if { $hold_before < $hold_aim } {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# Whether a round's edits added or resized any cell
+proc cells_changed { before } {
+  set block [ord::get_db_block]
+  if { [llength [$block getInsts]] != [dict size $before] } {
+    return 1
   }
-  if { $setup_before < 0 } {
-    repair_timing -setup -setup_margin 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [$inst getMaster] } {
+      return 1
+    }
   }
-  # Only cells that were merely placed are held for the legaliser and set
-  # free again; taps and other fixed cells keep their status.
+  return 0
+}
+
+# Only cells that were merely placed are held for the legaliser and set free
+# again; taps and other fixed cells keep their status. Only the nets whose
+# pins changed or moved lose their wires before the router takes them again.
+proc legalise_and_route { before stem } {
+  set block [ord::get_db_block]
   set held {}
   foreach inst [$block getInsts] {
     if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
@@ -99,21 +118,101 @@ if { $changed || $setup_before < 0 || $hold_before < $hold_aim } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 1071 "[dict size $touched] nets rerouted after the repair"
+  utl::info FLW 1071 "$stem: [dict size $touched] nets rerouted"
   global_route -end_incremental
-
   if { [dict size $touched] > 0 } {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_${stem}_drc.rpt -verbose 1
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
-
   extract_routed
-  utl::info FLW 1072 "after the ECO: setup [format %.1f [sta::worst_slack -max]] ps,\
-    hold [format %.1f [sta::worst_slack -min]] ps"
+}
+
+# Standard-cell area of the level's own cells: macros, partitions, fill and
+# taps left out
+proc logic_area { } {
+  set block [ord::get_db_block]
+  set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isFiller] || [$master getType] != "CORE" } {
+      continue
+    }
+    if { [regexp {^TAP} [$master getName]] } {
+      continue
+    }
+    set area [expr { $area + [$master getWidth] * [$master getHeight] / $dbu / $dbu }]
+  }
+  return $area
+}
+
+proc report_round { stem } {
+  utl::info FLW 1072 "$stem: setup [format %.1f [sta::worst_slack -max]] ps,\
+    hold [format %.1f [sta::worst_slack -min]] ps, cell area [format %.1f [logic_area]] um2"
+}
+
+# ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+
+# Only misses are mended, up to the level's routed hold aim, because the
+# placed repair aims lower and leaves extraction the rest. Slew and load are
+# judged on the extracted wires, which read long nets slower than the global
+# route did.
+set hold_aim $::env(ECO_HOLD_MARGIN)
+remove_fillers
+set before [cell_snapshot]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+if { [cells_changed $before] || $setup_before < 0 || $hold_before < $hold_aim } {
+  if { $hold_before < $hold_aim } {
+    repair_timing -hold -hold_margin $hold_aim
+  }
+  if { $setup_before < 0 } {
+    repair_timing -setup -setup_margin 0
+  }
+  legalise_and_route $before repair
+  report_round repair
 } else {
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
+}
+
+# ----------------------------------------------------------------------------
+# Recovery round
+# ----------------------------------------------------------------------------
+
+# Cells on paths with setup slack take a higher threshold or a smaller size,
+# on the extracted wires. The recovery keeps the setup aim; what it costs in
+# hold is mended to the aim in the same round.
+if { [info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER) > 0 } {
+  report_round before_recovery
+  remove_fillers
+  set before [cell_snapshot]
+  global_route -start_incremental
+  repair_timing -recover_power $::env(ECO_RECOVER) -setup_margin $::env(ECO_SETUP_AIM)
+  if { [sta::worst_slack -min] < $hold_aim } {
+    repair_timing -hold -hold_margin $hold_aim
+  }
+  legalise_and_route $before recovery
+  report_round recovery
+  # The new wires of the rerouted nets cost some paths more than the
+  # recovery allowed for: those under the setup aim are repaired back to it.
+  set setup_aim $::env(ECO_SETUP_AIM)
+  if { [sta::worst_slack -min] < $hold_aim || [sta::worst_slack -max] < $setup_aim } {
+    remove_fillers
+    set before [cell_snapshot]
+    global_route -start_incremental
+    if { [sta::worst_slack -max] < $setup_aim } {
+      repair_timing -setup -setup_margin $setup_aim
+    }
+    if { [sta::worst_slack -min] < $hold_aim } {
+      repair_timing -hold -hold_margin $hold_aim
+    }
+    legalise_and_route $before after_recovery
+    report_round after_recovery
+  }
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

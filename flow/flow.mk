@@ -244,7 +244,7 @@ $(FLOW_BUILD)/top/route.def: $(call content,$(FLOW_BUILD)/top/grt.def $(TOP_HOOK
 	$(call flow_make,top) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell
 	$(call flow_def,top,gulch_idb/base/5_3_fillcell.odb,route.def)
 
-$(FLOW_BUILD)/top/eco.def: $(call content,$(FLOW_BUILD)/top/route.def flow/top/eco.tcl flow/eco.tcl $(TOP_HOOKS))
+$(FLOW_BUILD)/top/eco.def: $(call content,$(FLOW_BUILD)/top/route.def flow/top/eco.tcl flow/eco.tcl flow/extract_open.tcl $(TOP_HOOKS))
 	$(call flow_make,top) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
 	$(call flow_def,top,gulch_idb/base/5_route.odb,eco.def)

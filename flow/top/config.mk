@@ -171,3 +171,17 @@ export GDS_ALLOW_EMPTY      = fakeram.*|sram_2clk_128x64
 
 # ECO on the routed database: hold aim in ps
 export ECO_HOLD_MARGIN      = 5
+
+# The ECO times on OpenROAD's extraction of its DEF, which gives the vias
+# their resistance as sign-off's extraction does; the router's own reads them
+# as shorts, and a write-bus bit of eight repeater stages read 19 ps better
+# there than at sign-off (run r20; see extract_open.tcl).
+export ECO_OPEN_EXTRACTION  = 1
+export OPEN_EXTRACTION_EXE ?= openroad
+
+# Recovery on the routed database (run r20): cells on paths with setup slack
+# take a higher threshold or a smaller size, and every path keeps the setup
+# margin of the repairs in hand (ps). ECO_RECOVER is the share of the paths
+# with slack that give it up, in percent.
+export ECO_RECOVER          = 100
+export ECO_SETUP_AIM        = $(SETUP_SLACK_MARGIN)

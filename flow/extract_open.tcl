@@ -1,0 +1,44 @@
+# ============================================================================
+# extract_open.tcl  Extraction of a routed DEF in OpenROAD, for the ECO
+# ============================================================================
+# The router's own extraction takes wire resistance from the extraction rules
+# and can take the cuts' only from the technology LEF, which gives them none,
+# so it reads every via as a short. A net with repeaters climbs to M4 or M6
+# and back at each of them, and a write-bus bit of eight stages read 19 ps
+# faster there than in sign-off's extraction. This session extracts the
+# ECO's DEF as sign-off does: OpenROAD with the same rules, and each cut
+# layer at the platform's via resistance (setRC.tcl, in kOhm).
+#
+# Inputs (environment): EXTRACT_LEFS, EXTRACT_DEF, EXTRACT_SPEF, RCX_RULES,
+# PLATFORM_DIR.
+
+foreach lef $::env(EXTRACT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(EXTRACT_DEF)
+
+set tech [ord::get_db_tech]
+set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+set cuts 0
+foreach line [split [read $rc] "\n"] {
+  if { [regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohm] } {
+    set layer [$tech findLayer $name]
+    if { $layer == "NULL" } {
+      puts "Error: via layer $name of setRC.tcl is not in the technology"
+      exit 1
+    }
+    $layer setResistance [expr { $kohm * 1000.0 }]
+    incr cuts
+  }
+}
+close $rc
+if { $cuts == 0 } {
+  puts "Error: setRC.tcl gives no via resistance"
+  exit 1
+}
+puts "extract_open: $cuts cut layers at the platform's via resistance"
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(EXTRACT_SPEF)
+puts "extract_open: wrote $::env(EXTRACT_SPEF)"
