@@ -125,9 +125,10 @@ Open (run r19, each after the trials of run r18):
   zero at the end of every late flush) holds to 100 steps from power-on only;
   its unbounded run stops at its 30-minute limit
   (`make formal-mutant98-assumptions-counts` fails).
-- These items cannot stand as rows of their own: sign-off takes one list of
-  open items, and the specification's lock holds it (tb/pending) with a
-  single row for a change under way. They are listed here and in run r19.
+- Open items stand as rows of signoff/pending. Sign-off takes one list of
+  open items; the specification's lock holds tb/pending with a single row
+  for a change under way, and a project may drop or narrow the lock's rows,
+  so the project drops that list and keeps its own (`signoff lock` passes).
 - The top's global route leaves 42 gcell edges one track over the adjusted
   capacity (19 on M2, 19 on M4, 4 on M6), against 13 in release 1.2; detailed
   routing is clean and the routing check passes
