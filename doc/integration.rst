@@ -15,7 +15,7 @@ are given in the Gulch-IDB interface specification, and the floorplan in the
 Gulch-IDB implementation plan.
 
 Layout figures below are those of run r12 (commit e0b5c64) unless they name
-run r19, the build of release 1.3, whose layouts the hand-off views of section 10
+run r20, the build of release 1.3, whose layouts the hand-off views of section 10
 are built from. Pins, outline, grid and pads are the same in both.
 
 2 Pin plan
@@ -185,20 +185,20 @@ Each pad is 16 um long and covers a bundle of two 2 um M9 straps whose centres l
 The static IR drop limit of the block is 3% of the supply per rail, counted from the
 bump pads, and is shared as 2.5% for the top and 0.5% for the bank, because a bank's
 grid hangs from the top's grid at its M6 supply pins and the two drops add. The
-following table gives the drops of run r19 on the workload run's power.
+following table gives the drops of run r20 on the workload run's power.
 
 =====  ==========  ==========  =================
 Rail   Top         Bank        Block, pad to cell
 =====  ==========  ==========  =================
-VDD    1.58%       0.36%       1.94%
-VSS    2.11%       0.39%       2.50%
+VDD    1.96%       0.36%       2.32%
+VSS    2.13%       0.39%       2.52%
 =====  ==========  ==========  =================
 
 The drop ahead of the pads (package, bumps and any chip grid above M9) is not part of
-the block's 3%. Of that 3%, the block leaves 0.50% on VSS and 1.06% on VDD unused,
+the block's 3%. Of that 3%, the block leaves 0.48% on VSS and 0.68% on VDD unused,
 which is the share that the chip may add where it holds every cell within 3% of the
-supply. The block's power at the typical corner is 207.09 mW on the workload run,
-42.91 mW of it in each bank (run r19).
+supply. The block's power at the typical corner is 206.58 mW on the workload run,
+42.91 mW of it in each bank (run r20).
 
 6 Register ring
 ===============
@@ -324,6 +324,14 @@ LEVEL.MODE.sdc                constraints of the func and shift modes, written f
 
 The kit's extraction rules hold one extraction model, so one SPEF serves the slow,
 typical and fast corners, as it does in sign-off.
+
+LEVEL.spef and the timing models come from the router's extraction, which gives the
+vias no resistance. Sign-off's extraction gives them the platform's values, and on a
+trial layout it read a write-bus bit of eight repeater stages 19 ps slower than the
+router did (run r20). The top's routed ECO times on an extraction with via resistance,
+and sign-off and the flat timing of both levels pass on it, but paths in the views
+with many vias may be a few ps fast; the chip's own extraction of the block should
+take the place of LEVEL.spef.
 
 ``make views-check`` reads each view once in a fresh session of the router and keeps
 the session's log as readback_NAME.log beside the views. It reads the LEF on the

@@ -422,6 +422,10 @@ hold, ECO stage        6 ps    5 ps    the ECO stage times extracted wires, with
                                        and mends every end under its aim; the bank's worst hold
                                        ends are its input ports, which flat timing reads from the
                                        top's launch (r16: +3.5 ps alone, +7.4 ps flat)
+setup, recovery        none    10 ps   the top's routed ECO gives setup slack beyond the setup margin
+                                       for threshold and size, on OpenROAD's extraction, which read
+                                       setup within 0.5 ps of sign-off (r20), and repairs paths that
+                                       the rerouted wires took under the margin back to it
 slew and load          20%     20%     extraction reads long nets slower than the global route
 =====================  ======  ======  ==========================================================
 
@@ -542,7 +546,7 @@ SLVT share                                   32% of the cells
 
 The requirements estimate the design at about 101,000 cells. At PATHS = 8, the
 lowest value that the specification accepts, synthesis gives 98,605 cells (run r08)
-and placement 117,174 (run r12). Release 1.3 places 110,391 (run r19), which is the
+and placement 117,174 (run r12). Release 1.3 places 110,391 (runs r19 and r20), which is the
 planned size from here on; section 10.1 gives its classes. The following table
 gives the parts of the difference of 18,569 cells of run r12, by its stage counts,
 with each bank's figure taken four times.
@@ -569,7 +573,8 @@ in each bank.
 Four banks and the top of release 1.2 held 32,358 cells that the layout added
 to the synthesized netlists (run r17). The following table gives each class,
 what caused it, and the change of release 1.3 that was to remove it, with the
-reason. Run r18 records the trials and run r19 the release.
+reason. Run r18 records the trials, run r19 the first build of the release and run
+r20 the recovery and the release.
 
 =====================  ===========  =======  ============================================================
 Class                  Bank, top    um2      Cause and change
@@ -606,6 +611,18 @@ all four banks, setup repair behind the tree starts it about 1 ns short and
 rebuilds its repeaters whatever placement gave it. Run r18 gives the figures of
 each trial.
 
+Threshold and size recovery on paths with slack is the last step of the top's
+routed ECO (run r20). Behind the tree and on global routes every repair aims at
+a margin and leaves the routed top about 57 ps of setup in hand; on extracted
+wires the recovery gives what lies beyond the 10 ps setup margin to higher
+thresholds and smaller sizes, mostly SLVT and LVT cells to RVT and the
+repeaters and logic off the critical paths to smaller drives. The rerouted nets
+are extracted again and paths under the margin are repaired back to it. The ECO
+times on OpenROAD's extraction with the platform's via resistance, since the
+router's own reads vias as shorts and read a write-bus bit 19 ps better than
+sign-off. The bank's setup slack, 11.4 ps, leaves nothing to recover, and a
+trial recovery there was undone by the repair itself (no area saved).
+
 11 Figures from runs
 ====================
 
@@ -623,7 +640,7 @@ PATHS                               8 to 24             8                       
 bank cells, synthesized             22,000              16,749 (4,904 registers)        r08
 top cells, synthesized              39,000 at most      31,609                          r08
 cells in all, synthesized           nearest 101,000     98,605                          r08
-cells in all, placed                110,000 (goal)      110,391                         r19
+cells in all, placed                110,000 (goal)      110,391                         r20
 bank core                           53%, 2:1            129.60 x 64.80 um, 53.1%        r05
 bank die                                                131.76 x 66.96 um               r05
 bank utilization after placement    53%                 55% (4,587 um2)                 r05
@@ -632,16 +649,16 @@ top utilization after placement                         51% (49,511 um2)        
 corridors                           22 um               22.14 um, 758 tracks            r05
 corridor signals at the west mouth  70% of the tracks   531 and about 10 scan, 71%      r05
 channels between banks              12 um or less       12.000 um                       r05
-corridor routing overflow           0                   42 edges one track over         r19
+corridor routing overflow           0                   42 edges one track over         r20
 setup WNS bank, clk_a and clk_b     >= 0                +39 ps, +44 ps (estimate)       r05
 setup WNS top, clk_a                >= 0                +29 ps (estimate)               r05
 setup WNS top, clk_b and clk_cfg    >= 0                +82 ps, +1,351 ps (estimate)    r05
-setup WNS bank, routed              >= 0                +11.4 ps (sign-off)             r19
-setup WNS top, routed               >= 0                +57.0 ps (sign-off)             r19
+setup WNS bank, routed              >= 0                +11.4 ps (sign-off)             r20
+setup WNS top, routed               >= 0                +11.7 ps (sign-off)             r20
 utilization, bank routed                                57.6% with macros               r12
-hold WNS                            >= 0                +6.5 ps bank, +7.5 ps top       r19
-SLVT share, bank and top            <= 32%              6.3%, 5.2% (routed)             r19
-static IR drop, top and bank        2.5%, 0.5%          2.11%, 0.39%                    r19
+hold WNS                            >= 0                +6.5 ps bank, +7.2 ps top       r20
+SLVT share, bank and top            <= 32%              6.3%, 0.3% (routed)             r20
+static IR drop, top and bank        2.5%, 0.5%          2.13%, 0.39%                    r20
 power grid                          connected           check_power_grid passes         r05
 scan chains 0 to 7                                      3,134 (clk_a), 3,132 (clk_b)    r12
 scan chains 8, 9 and 10                                 3,134, 3,135 and 179 flops      r12
