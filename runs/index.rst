@@ -45,6 +45,9 @@ r18     routed, trials      crossing_bank    +11.4        0.000     +6.5        
 r18     routed, trials      gulch_idb        +41.5        0.000     +8.3                      8,011 logic, 46,867 (e7, e8)
 r19     sign-off            crossing_bank    +11.4        0.000     +6.5      0         0     3,266 logic, 19,388, release bars
 r19     release 1.3         gulch_idb        +57.0        0.000     +7.5      42        0     7,954 logic, 46,459, goals missed
+r20     routed, trials      gulch_idb        +11.7        0.000     +7.2      42        0     7,788 logic, recovery on the routed top (e11c)
+r20     sign-off            crossing_bank    +11.4        0.000     +6.5      0         0     3,266 logic, 19,388 (as r19), release bars
+r20     release 1.3         gulch_idb        +11.7        0.000     +7.2      42        0     7,788 logic, 46,454, goals met
 ======  ==================  ===============  ===========  ========  ========  ========  ====  ===========================
 
 The records below give cause, fix and figures for each run.
@@ -70,3 +73,4 @@ The records below give cause, fix and figures for each run.
    r17_added_cells_release_1_2
    r18_recovery_trials
    r19_release_1_3
+   r20_recovery_release_1_3

@@ -18,16 +18,16 @@ crossing_bank,wire_length_um,113835
 gulch_idb,bench_a_burst_gbps,140.81
 gulch_idb,bench_ab_gbps,128
 gulch_idb,bench_ba_gbps,127.97
-gulch_idb,cell_area_um2,7954
+gulch_idb,cell_area_um2,7787.85
 gulch_idb,core_area_um2,96836.9
 gulch_idb,die_area_um2,98994.7
 gulch_idb,excepted_endpoints,4016
 gulch_idb,exceptions,30
-gulch_idb,hold_slack_ns,0.007484
+gulch_idb,hold_slack_ns,0.007204
 gulch_idb,max_delays_ns,6.909
 gulch_idb,period_ns,0.909
-gulch_idb,power_mw,207.094
-gulch_idb,setup_slack_ns,0.057005
+gulch_idb,power_mw,206.579
+gulch_idb,setup_slack_ns,0.011688
 gulch_idb,synth_cells,31637
 gulch_idb,timed_endpoints,55257
-gulch_idb,wire_length_um,980582
+gulch_idb,wire_length_um,983151
