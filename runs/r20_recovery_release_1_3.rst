@@ -71,8 +71,11 @@ repeater stages from the center to the east bank, which the recovery had
 taken to INVx1 and INVx2. The ECO had read that path at +1.1 ps. In one timer
 session on e11's routed database the path read +1.13 ps on the ECO's
 parasitics and -18.02 ps on sign-off's SS parasitics, so the gap lies in the
-extraction: the router's extraction reads every via as a short, and each
-repeater stage climbs to M4 or M6 and back. Setting the cut layers'
+extraction. The router's extraction takes wire resistance from the
+extraction rules, which hold none for cuts, and can take a cut's only from
+the technology LEF, which gives none (its help, quoted in tools/README.rst),
+so it reads the vias as shorts; each repeater stage climbs to M4 or M6 and
+back. Setting the cut layers'
 resistance in the database first (e12) changed none of its figures. The
 ECO's extraction therefore runs in OpenROAD (``flow/extract_open.tcl``), on
 the DEF of the ECO's database, with the platform's via values of setRC.tcl
