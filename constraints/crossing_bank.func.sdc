@@ -2,13 +2,14 @@
 # crossing_bank.func.sdc  Crossing bank partition, functional mode
 # =============================================================================
 
-# Times in ps, capacitances in fF.
+# Times in ps, capacitances in fF. Release 2.0, the faster speed grade:
+# clk_a at 833 ps (1.2 GHz); release 1.3 ran it at 909 ps.
 source /opt/signoff/sdc.tcl
 
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-create_clock -name clk_a -period 909  [get_ports clk_a]
+create_clock -name clk_a -period 833  [get_ports clk_a]
 create_clock -name clk_b -period 1000 [get_ports clk_b]
 
 set_clock_uncertainty -setup 27 [get_clocks clk_a]
@@ -49,7 +50,7 @@ set_max_fanout     32  [current_design]
 # 200 ps of the cycle for its side (clock to output and port buffer, or port
 # buffer, wire and setup) and the corridor gets the rest.
 set bank_share 200
-set corridor_a [expr {909 - $bank_share}]
+set corridor_a [expr {833 - $bank_share}]
 set corridor_b [expr {1000 - $bank_share}]
 
 # -----------------------------------------------------------------------------
@@ -107,8 +108,8 @@ set_false_path -setup -to   [get_ports {scan_out*}]
 # count or a flag into a synchronizer, or held slot data that a synchronized
 # count qualifies. The bound is the shorter period, so a Gray count settles
 # before its next change and held data before its qualifier is seen.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks clk_b]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks clk_a]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks clk_b]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks clk_a]
 # The asynchronous clocks have no hold relation; the bound above stays.
 set_false_path -hold -from [get_clocks clk_a] -to [get_clocks clk_b]
 set_false_path -hold -from [get_clocks clk_b] -to [get_clocks clk_a]

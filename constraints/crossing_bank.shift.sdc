@@ -100,10 +100,11 @@ set_output_delay {*}$outside_b -min 0           [get_ports {scan_out[1]}]
 # -----------------------------------------------------------------------------
 # clk_a and clk_b are asynchronous. Every crossing in the bank is a Gray
 # count or a flag into a synchronizer, or held slot data that a synchronized
-# count qualifies. The bound is the shorter period, so a Gray count settles
+# count qualifies. The bound is the shorter functional period (clk_a, 833 ps), since
+# the same paths carry the crossings in functional mode, so a Gray count settles
 # before its next change and held data before its qualifier is seen.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks clk_b]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks clk_a]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks clk_b]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks clk_a]
 # The asynchronous clocks have no hold relation; the bound above stays.
 set_false_path -hold -from [get_clocks clk_a] -to [get_clocks clk_b]
 set_false_path -hold -from [get_clocks clk_b] -to [get_clocks clk_a]

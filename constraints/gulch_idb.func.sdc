@@ -2,13 +2,14 @@
 # gulch_idb.func.sdc  Top level, functional mode
 # =============================================================================
 
-# Times in ps, capacitances in fF.
+# Times in ps, capacitances in fF. Release 2.0, the faster speed grade:
+# clk_a at 833 ps (1.2 GHz); release 1.3 ran it at 909 ps.
 source /opt/signoff/sdc.tcl
 
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-create_clock -name clk_a   -period 909  [get_ports clk_a]
+create_clock -name clk_a   -period 833  [get_ports clk_a]
 create_clock -name clk_b   -period 1000 [get_ports clk_b]
 create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
 
@@ -117,7 +118,7 @@ set_false_path -setup -to   [get_ports {scan_out*}]
 # The reset pins are asynchronous and reach only the clear pins of their
 # synchronizer's first two flops. Bound them by one period of their own clock
 # so that assertion reaches both flops within the cycle, and drop hold.
-set_max_delay 909  -ignore_clock_latency -from [get_ports rst_a_n]
+set_max_delay 833  -ignore_clock_latency -from [get_ports rst_a_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_b_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 # Asynchronous reset pins have no hold relation to any clock.
@@ -130,10 +131,10 @@ set_false_path -hold -from [get_ports {rst_a_n rst_b_n rst_cfg_n}]
 # a synchronizer or in held data that a synchronized flag qualifies. The
 # bound is the shorter period of the pair: a Gray count then settles before
 # its next change, and held data settles before its flag is seen.
-set_max_delay 909  -ignore_clock_latency -from [get_clocks clk_a]   -to [get_clocks clk_b]
-set_max_delay 909  -ignore_clock_latency -from [get_clocks clk_b]   -to [get_clocks clk_a]
-set_max_delay 909  -ignore_clock_latency -from [get_clocks clk_a]   -to [get_clocks clk_cfg]
-set_max_delay 909  -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_a]
+set_max_delay 833  -ignore_clock_latency -from [get_clocks clk_a]   -to [get_clocks clk_b]
+set_max_delay 833  -ignore_clock_latency -from [get_clocks clk_b]   -to [get_clocks clk_a]
+set_max_delay 833  -ignore_clock_latency -from [get_clocks clk_a]   -to [get_clocks clk_cfg]
+set_max_delay 833  -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_a]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_b]   -to [get_clocks clk_cfg]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_b]
 # The asynchronous clocks have no hold relation; the bound above stays.

@@ -121,12 +121,13 @@ set_false_path -hold -from [get_ports {rst_a_n rst_b_n rst_cfg_n}]
 # -----------------------------------------------------------------------------
 # clk_a, clk_b and clk_cfg are mutually asynchronous. Every crossing ends in
 # a synchronizer or in held data that a synchronized flag qualifies. The
-# bound is the shorter period of the pair: a Gray count then settles before
+# bound is the shorter functional period of the pair (clk_a at 833 ps), which
+# the same paths meet in functional mode: a Gray count then settles before
 # its next change, and held data settles before its flag is seen.
-set_max_delay 909  -ignore_clock_latency -from [get_clocks clk_a]   -to [get_clocks clk_b]
-set_max_delay 909  -ignore_clock_latency -from [get_clocks clk_b]   -to [get_clocks clk_a]
-set_max_delay 909  -ignore_clock_latency -from [get_clocks clk_a]   -to [get_clocks clk_cfg]
-set_max_delay 909  -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_a]
+set_max_delay 833  -ignore_clock_latency -from [get_clocks clk_a]   -to [get_clocks clk_b]
+set_max_delay 833  -ignore_clock_latency -from [get_clocks clk_b]   -to [get_clocks clk_a]
+set_max_delay 833  -ignore_clock_latency -from [get_clocks clk_a]   -to [get_clocks clk_cfg]
+set_max_delay 833  -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_a]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_b]   -to [get_clocks clk_cfg]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_b]
 # The asynchronous clocks have no hold relation; the bound above stays.

@@ -10,9 +10,10 @@ import sys
 
 BANKS = 4
 
-# Release 1.3 bars over four banks and the top
-PLACED_BAR = 110000
-ROUTED_BAR = 121000
+# Release 2.0 bars over four banks and the top: release 1.2's counts (run
+# r16), which bound what the speed grade may spend
+PLACED_BAR = 117426
+ROUTED_BAR = 130712
 
 # Stage rows that give each figure
 PLACED_ROW = "placement_repair"

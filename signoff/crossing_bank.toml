@@ -29,8 +29,8 @@ sdc  = ["constraints/crossing_bank.shift.sdc"]
 [[timing.port]]
 name      = ["a_*", "scan_in[0]", "scan_out[0]"]
 modes     = ["func"]
-input_ns  = [0.0, 0.709]
-output_ns = [0.0, 0.709]
+input_ns  = [0.0, 0.633]
+output_ns = [0.0, 0.633]
 
 [[timing.port]]
 name      = ["b_*", "scan_in[1]", "scan_out[1]"]
@@ -100,9 +100,15 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
 # -----------------------------------------------------------------------------
-# Release 1.3 goals
+# Release 2.0 goals
 # -----------------------------------------------------------------------------
-# Area recovery against release 1.2 (3,360.0 um2)
+# The faster speed grade: clk_a at 833 ps in functional mode
+[[goal]]
+figure = "period_ns"
+max    = 0.833
+
+# The grade may spend what release 1.3's recovery saved and no more: the
+# cell area of release 1.2 (3,360.0 um2)
 [[goal]]
 figure = "cell_area_um2"
-max    = 3280.0
+max    = 3360.0

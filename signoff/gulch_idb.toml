@@ -16,13 +16,20 @@ def   = "build/flow/top/final.def"
 gds   = "build/flow/top/final.gds"
 
 # -----------------------------------------------------------------------------
-# Release 1.3 goals
+# Release 2.0 goals
 # -----------------------------------------------------------------------------
-# Area and power recovery against release 1.2 (8,406.7 um2, 208.65 mW)
+# The faster speed grade: clk_a at 833 ps in functional mode
+[[goal]]
+figure = "period_ns"
+max    = 0.833
+
+# The grade may spend what release 1.3's recovery saved and no more: the
+# cell area of release 1.2 (8,406.7 um2)
 [[goal]]
 figure = "cell_area_um2"
-max    = 7800.0
+max    = 8406.7
 
+# The A side's first burst at the bench's clk_a of 833 ps
 [[goal]]
-figure = "power_mw"
-max    = 207.0
+figure = "bench_a_burst_gbps"
+min    = 152.0

@@ -75,8 +75,8 @@ module saturation_tb;
   logic        a_rx_tready;
   logic        b_rx_tready;
 
-  // Half periods are whole picoseconds, so 0.909 ns stays exact
-  saturation_clock #(.START (0.013), .HIGH (0.454), .LOW (0.455)) u_clock_a   (.clk (clk_a));
+  // clk_a at 0.833 ns, split 416 + 417 ps as the bench splits it
+  saturation_clock #(.START (0.013), .HIGH (0.416), .LOW (0.417)) u_clock_a   (.clk (clk_a));
   saturation_clock #(.START (0.377), .HIGH (0.5),   .LOW (0.5))   u_clock_b   (.clk (clk_b));
   saturation_clock #(.START (1.111), .HIGH (2.5),   .LOW (2.5))   u_clock_cfg (.clk (clk_cfg));
 

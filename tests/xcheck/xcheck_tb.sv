@@ -19,7 +19,7 @@ module xcheck_tb;
   logic rst_b_n = 1'b0;
   logic rst_cfg_n = 1'b0;
 
-  always #0.4545 clk_a   = ~clk_a;
+  always begin #0.416 clk_a = 1'b1; #0.417 clk_a = 1'b0; end   // 833 ps
   always #0.5    clk_b   = ~clk_b;
   always #2.5    clk_cfg = ~clk_cfg;
 
@@ -151,7 +151,7 @@ module xcheck_tb;
     rst_b_n   = 1'b1;
     rst_cfg_n = 1'b1;
     #(RUN_NS);
-    pulse_reset(rst_a_n,   0.909);
+    pulse_reset(rst_a_n,   0.833);
     pulse_reset(rst_b_n,   1.0);
     pulse_reset(rst_cfg_n, 5.0);
     if (unknown == 0 && checked > 0) begin
