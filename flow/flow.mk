@@ -274,6 +274,26 @@ flow-top-report: $(FLOW_BUILD)/top/placed.def
 		--lef $(TABLE_LEF_TOP) --width 1600 --bins 320 --zoom 240,0,460,111.24 \
 		--out $(FLOW_BUILD)/top/placed.png
 
+# Worst setup slack by path class: after placement, after the tree and its
+# repair (both on placement's estimate) and after routing. A SPEF on
+# make's command line (BANK_CLASS_SPEF, TOP_CLASS_SPEF) replaces the routed
+# stage's own parasitics.
+.PHONY: path-classes
+path-classes: $(foreach level,bank top,$(foreach stage,placed repaired routed,$(FLOW_BUILD)/$(level)/classes_$(stage).txt))
+
+# $(1) level folder, $(2) stage name, $(3) stage database, $(4) input, $(5) SPEF
+define path_class_rule
+$(FLOW_BUILD)/$(1)/classes_$(2).txt: $$(call content,$(4) flow/path_classes.tcl)
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl CLASS_STAGE=$(3) \
+		CLASS_SPEF=$(5) CLASS_REPORT=$$@ > $$@.log
+endef
+$(eval $(call path_class_rule,bank,placed,3_place,$(FLOW_BUILD)/bank/placed.def,))
+$(eval $(call path_class_rule,top,placed,3_place,$(FLOW_BUILD)/top/placed.def,))
+$(eval $(call path_class_rule,bank,repaired,4_cts,$(FLOW_BUILD)/bank/cts.def,))
+$(eval $(call path_class_rule,top,repaired,4_cts,$(FLOW_BUILD)/top/cts.def,))
+$(eval $(call path_class_rule,bank,routed,6_final,$(FLOW_BUILD)/bank/final.def,$(or $(BANK_CLASS_SPEF),$(BANK_RESULTS)/6_final.spef)))
+$(eval $(call path_class_rule,top,routed,6_final,$(FLOW_BUILD)/top/final.def,$(or $(TOP_CLASS_SPEF),$(TOP_RESULTS)/6_final.spef)))
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)/bank $(FLOW_BUILD)/top
 
