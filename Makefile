@@ -117,27 +117,42 @@ clean:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from the committed files to GDS, the whole sign-off run of each
-# level and the project's own checks. Each step runs even when an earlier one
-# failed, and the target fails when any did.
+# level and the project's own checks. Once the layouts and views stand, the
+# two sign-off runs go to the background and the own checks run beside them.
+# Each step runs even when an earlier one failed, and the target fails when
+# any did. $(PHASES) gets each phase's start and end.
 SIGNOFF_JOBS   ?= 4
 LAYOUT_THREADS ?= 8
 
 SIGNOFF_FLAGS  ?= --record
+PHASES         := $(BUILD)/signoff/phases.txt
+OWN_CHECKS     := check-cells views-check flat-timing scan-check x-check checks-bad formal-mutant98 \
+                  formal-mutant98-bad saturation-bench saturation-bench-bad saturation-bench-mutant \
+                  cell-bars cell-bars-bad formal-mutant98-assumptions formal-mutant98-assumptions-bad \
+                  formal-mutant98-assumptions-counts
+
+# $(1) phase name, $(2) command; appends its times and exit status
+phase = { start=$$(date +%s); $(2); rc=$$?; end=$$(date +%s); \
+          printf '%-28s %s  %s  %5d min  exit %d\n' $(1) "$$(date -u -d @$$start +%H:%M)" \
+            "$$(date -u -d @$$end +%H:%M)" $$(( (end - start + 30) / 60 )) $$rc >> $(PHASES); exit $$rc; }
 
 signoff:
-	$(MAKE) lib synth
-	$(MAKE) FLOW_THREADS=$(LAYOUT_THREADS) ROUTE_THREADS=$(LAYOUT_THREADS) \
-		flow-bank-final bank-views flow-top-final cell-use routed-pictures routed-reports stage-cells
-	$(MAKE) -j $(SIGNOFF_JOBS) views
+	mkdir -p $(BUILD)/signoff && rm -f $(PHASES)
 	status=0; \
-	signoff run signoff/crossing_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bank_full || status=1; \
-	signoff run signoff/gulch_idb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full || status=1; \
-	for check in check-cells views-check flat-timing scan-check x-check checks-bad formal-mutant98 \
-		formal-mutant98-bad saturation-bench saturation-bench-bad saturation-bench-mutant \
-		cell-bars cell-bars-bad formal-mutant98-assumptions formal-mutant98-assumptions-bad \
-		formal-mutant98-assumptions-counts; do \
-		$(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
+	( $(call phase,layouts,$(MAKE) lib synth && $(MAKE) FLOW_THREADS=$(LAYOUT_THREADS) ROUTE_THREADS=$(LAYOUT_THREADS) \
+		flow-bank-final bank-views flow-top-final cell-use routed-pictures routed-reports stage-cells \
+		&& $(MAKE) -j $(SIGNOFF_JOBS) views) ) || status=1; \
+	( $(call phase,signoff_crossing_bank,signoff run signoff/crossing_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		--out $(BUILD)/signoff/bank_full > $(BUILD)/signoff/bank_full.log 2>&1) ) & bank=$$!; \
+	( $(call phase,signoff_gulch_idb,signoff run signoff/gulch_idb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		--out $(BUILD)/signoff/top_full > $(BUILD)/signoff/top_full.log 2>&1) ) & top=$$!; \
+	for check in $(OWN_CHECKS); do \
+		( $(call phase,$$check,$(MAKE) $$check) ) || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
+	wait $$bank || { echo "sign-off run of crossing_bank FAILED"; status=1; }; \
+	wait $$top || { echo "sign-off run of gulch_idb FAILED"; status=1; }; \
+	tail -n 1 $(BUILD)/signoff/bank_full.log $(BUILD)/signoff/top_full.log; \
+	cat $(PHASES); \
 	exit $$status
 
 # ----------------------------------------------------------------------------
