@@ -15,10 +15,11 @@ FLUSH_RTL      := rtl/common/gulch_pkg.sv rtl/common/sync_2ff.sv rtl/common/rese
                   rtl/common/reset_sync.sv rtl/top/reset_control.sv rtl/common/sram_buffer.sv \
                   rtl/bank/pointer_sync.sv rtl/bank/bank_arbiter.sv rtl/bank/bank_credit.sv \
                   rtl/bank/bank_reader.sv rtl/bank/bank_writer.sv rtl/bank/crossing_bank.sv
-FLUSH_BENCH    := sram_free.v count_quiet.sv flush_check.sv mutant98_flush.sv
+FLUSH_BENCH    := sram_free.v flush_clocks.v count_quiet.sv flush_check.sv mutant98_flush.sv
 
 .PHONY: formal-mutant98 formal-mutant98-bad formal-mutant98-open mutant98-sources
-.PHONY: formal-mutant98-assumptions formal-mutant98-assumptions-counts formal-mutant98-assumptions-bad
+.PHONY: formal-mutant98-assumptions formal-mutant98-assumptions-reach formal-mutant98-assumptions-counts
+.PHONY: formal-mutant98-assumptions-bad
 .PHONY: mutant98-flush-sources
 
 # ----------------------------------------------------------------------------
@@ -158,14 +159,18 @@ formal-mutant98-open: mutant98-sources
 # Flush assumptions on the bank
 # ----------------------------------------------------------------------------
 
+# Reach of the end of a late flush at both writers, with the clocks at the
+# release ratio
+formal-mutant98-assumptions-reach: mutant98-flush-sources
+	$(call formal_run,$(FLUSH),mutant98_flush.sby,flush_reach)
+	$(call formal_reached,$(FLUSH),flush_reach,u_ab_check.flush_ended u_ab_check.counts_cleared u_ba_check.flush_ended u_ba_check.counts_cleared)
+
 # The miter's two flush assumptions, asserted at both writers of the bank
 # under the top's reset control: reach of the end of a late flush, then the
 # clear before the end and the zero flags of the crossed counts on the whole
 # bank, then the counts at the end, bounded, with the count registers cut to
 # free values and the proved flags assumed in their place.
-formal-mutant98-assumptions: mutant98-flush-sources
-	$(call formal_run,$(FLUSH),mutant98_flush.sby,flush_reach)
-	$(call formal_reached,$(FLUSH),flush_reach,u_ab_check.flush_ended u_ab_check.counts_cleared u_ba_check.flush_ended u_ba_check.counts_cleared)
+formal-mutant98-assumptions: formal-mutant98-assumptions-reach
 	$(call formal_run,$(FLUSH),mutant98_flush.sby,flush_quiet)
 	$(call formal_proved,$(FLUSH),flush_quiet)
 	$(call formal_run,$(FLUSH),mutant98_flush.sby,flush_bounded)

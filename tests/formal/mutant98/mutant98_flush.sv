@@ -76,6 +76,21 @@ module mutant98_flush
   logic b_peer_ack;
 
   // ==========================================================================
+  // Clocks of the cover
+  // ==========================================================================
+
+  // The cover runs both clocks at the ratio of the release clocks. This only
+  // narrows the traces, so an end of a late flush reached here is reached
+  // with free clocks too, and the search then ends in minutes, not at the
+  // time limit.
+`ifdef FLUSH_COVER
+  flush_clocks u_clocks (
+    .clk_a (clk_a),
+    .clk_b (clk_b)
+  );
+`endif
+
+  // ==========================================================================
   // Reset pins
   // ==========================================================================
 
