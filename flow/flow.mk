@@ -142,7 +142,7 @@ $(FLOW_BUILD)/bank/route.def: $(call content,$(FLOW_BUILD)/bank/grt.def $(BANK_H
 
 # The ECO stage always runs; with nothing left to mend it passes the routed
 # database on unchanged.
-$(FLOW_BUILD)/bank/eco.def: $(call content,$(FLOW_BUILD)/bank/route.def flow/bank/eco.tcl flow/eco.tcl $(BANK_HOOKS))
+$(FLOW_BUILD)/bank/eco.def: $(call content,$(FLOW_BUILD)/bank/route.def flow/bank/eco.tcl flow/eco.tcl flow/extract_open.tcl $(BANK_HOOKS))
 	$(call flow_make,bank) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/bank/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
 	$(call flow_def,bank,crossing_bank/base/5_route.odb,eco.def)
