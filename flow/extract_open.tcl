@@ -1,13 +1,14 @@
 # ============================================================================
-# extract_open.tcl  Extraction of a routed DEF in OpenROAD, for the ECO
+# extract_open.tcl  Extraction of a routed DEF in OpenROAD
 # ============================================================================
 # The router's own extraction takes wire resistance from the extraction rules
 # and can take the cuts' only from the technology LEF, which gives them none,
 # so it reads every via as a short. A net with repeaters climbs to M4 or M6
 # and back at each of them, and a write-bus bit of eight stages read 19 ps
 # faster there than in sign-off's extraction. This session extracts the
-# ECO's DEF as sign-off does: OpenROAD with the same rules, and each cut
-# layer at the platform's via resistance (setRC.tcl, in kOhm).
+# ECO's DEF, and each level's final DEF for its views and hand-off, as
+# sign-off does: OpenROAD with the same rules, and each cut layer at the
+# platform's via resistance (setRC.tcl, in kOhm).
 #
 # Inputs (environment): EXTRACT_LEFS, EXTRACT_DEF, EXTRACT_SPEF, RCX_RULES,
 # PLATFORM_DIR.
@@ -37,6 +38,17 @@ if { $cuts == 0 } {
   exit 1
 }
 puts "extract_open: $cuts cut layers at the platform's via resistance"
+
+# The platform's rules hold one extraction model, which serves every timing
+# corner. A second model would need a file and a rule of its own, so the
+# session stops rather than leave it out.
+set rules [open $::env(RCX_RULES)]
+set models [regexp -all -line {^DensityModel\s} [read $rules]]
+close $rules
+if { $models != 1 } {
+  puts "Error: $::env(RCX_RULES) holds $models extraction models, not 1"
+  exit 1
+}
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

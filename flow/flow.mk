@@ -160,6 +160,22 @@ flow-bank-grt: $(FLOW_BUILD)/bank/grt.def
 flow-bank-route: $(FLOW_BUILD)/bank/route.def
 flow-bank-final: $(FLOW_BUILD)/bank/final.gds
 
+# Parasitics of the final layout for the views and the hand-off
+# The router's extraction reads every via as a short, so the final DEF is
+# extracted in OpenROAD with the platform's via resistance, as the ECO and
+# sign-off extract (see extract_open.tcl).
+# $(1) level folder
+define final_spef
+$(FLOW_BUILD)/$(1)/final.spef: $(call content,$(FLOW_BUILD)/$(1)/final.def flow/extract_open.tcl)
+	rm -f $$@
+	$$(call flow_make,$(1)) NUM_CORES=1 OPENROAD_EXE='$$$$(OPEN_EXTRACTION_EXE)' run RUN_SCRIPT=$(CURDIR)/flow/extract_open.tcl \
+		RUN_LOG_NAME_STEM=6_extract EXTRACT_LEFS='$$$$(TECH_LEF) $$$$(SC_LEF) $$$$(ADDITIONAL_LEFS)' \
+		EXTRACT_DEF=$(FLOW_BUILD)/$(1)/final.def EXTRACT_SPEF=$$@ > $$@.log
+	grep -qF 'extract_open: wrote $$@' $$@.log
+	test -s $$@
+endef
+$(foreach level,bank top,$(eval $(call final_spef,$(level))))
+
 # Hand-off views of the routed bank
 # Each timing view is written in a session of its own, from constraints
 # without the driving cell, which the model would otherwise count into every
@@ -173,9 +189,10 @@ $(BANK_VIEW_SDC): $(call content,$(BANK_SDC))
 # One explicit rule per corner: a pattern rule here would chain with the
 # stamp rule twice, which make refuses.
 define bank_view
-$(FLOW_BUILD)/bank/crossing_bank_$(1).lib: $(call content,$(FLOW_BUILD)/bank/final.def $(BANK_VIEW_SDC) flow/write_views.tcl)
+$(FLOW_BUILD)/bank/crossing_bank_$(1).lib: $(call content,$(FLOW_BUILD)/bank/final.def $(FLOW_BUILD)/bank/final.spef \
+                                             $(BANK_VIEW_SDC) flow/write_views.tcl)
 	$$(call flow_make,bank) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=view_$(1) \
-		VIEW_CORNER=$(1) VIEW_SDC=$(abspath $(BANK_VIEW_SDC)) VIEW_LIB=$$@
+		VIEW_CORNER=$(1) VIEW_SDC=$(abspath $(BANK_VIEW_SDC)) VIEW_SPEF=$(FLOW_BUILD)/bank/final.spef VIEW_LIB=$$@
 endef
 $(foreach corner,slow typical fast,$(eval $(call bank_view,$(corner))))
 

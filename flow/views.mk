@@ -56,7 +56,10 @@ $(TOP_OUT)/gulch_idb.lef: $(call content,$(FLOW_BUILD)/top/final.def flow/write_
 		$(PNR_SHELL) $(CURDIR)/flow/write_abstract.tcl > $(VIEW_LOGS)/gulch_idb.lef.log
 
 # Timing views, one corner a session, from constraints without the driving
-# cell. The top's flow has no typical corner, so its list is given here.
+# cell and on OpenROAD's extraction of the final layout. The top's flow has
+# no typical corner, so its list is given here.
+BANK_SPEF       = $(FLOW_BUILD)/bank/final.spef
+TOP_SPEF        = $(FLOW_BUILD)/top/final.spef
 TOP_VIEW_SDC    = $(VIEWS)/work/gulch_idb.view.sdc
 TOP_TYPICAL     = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(BANK_VIEW_DIR)/crossing_bank_typical.lib $$(TABLE_LIB)'
 
@@ -65,11 +68,11 @@ $(TOP_VIEW_SDC): $(call content,$(TOP_SDC))
 	grep -v set_driving_cell $(TOP_SDC) > $@
 
 define top_liberty
-$(TOP_OUT)/gulch_idb_$(1).lib: $(call content,$(FLOW_BUILD)/top/final.def $(TOP_VIEW_SDC) flow/write_views.tcl \
+$(TOP_OUT)/gulch_idb_$(1).lib: $(call content,$(FLOW_BUILD)/top/final.def $(TOP_SPEF) $(TOP_VIEW_SDC) flow/write_views.tcl \
                                  $(FLOW_BUILD)/bank/crossing_bank_$(1).lib)
 	mkdir -p $$(@D) $(VIEW_LOGS)
 	$$(call view_session,top,$(VIEW_LOGS),gulch_idb_$(1).lib,write_views.tcl \
-		VIEW_CORNER=$(1) VIEW_SDC=$(TOP_VIEW_SDC) VIEW_LIB=$$@ $(if $(filter typical,$(1)),$$(TOP_TYPICAL)))
+		VIEW_CORNER=$(1) VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(TOP_SPEF) VIEW_LIB=$$@ $(if $(filter typical,$(1)),$$(TOP_TYPICAL)))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_liberty,$(corner))))
 
@@ -99,16 +102,17 @@ $(TOP_SHIFT_SDC): $(call content,constraints/gulch_idb.shift.sdc)
 	grep -v set_driving_cell constraints/gulch_idb.shift.sdc > $@
 
 define shift_liberty
-$(BANK_OUT)/crossing_bank_shift_$(1).lib: $(call content,$(FLOW_BUILD)/bank/final.def $(BANK_SHIFT_SDC) flow/write_views.tcl)
+$(BANK_OUT)/crossing_bank_shift_$(1).lib: $(call content,$(FLOW_BUILD)/bank/final.def $(BANK_SPEF) $(BANK_SHIFT_SDC) \
+                                            flow/write_views.tcl)
 	mkdir -p $$(@D) $(VIEW_LOGS)
 	$$(call view_session,bank,$(VIEW_LOGS),crossing_bank_shift_$(1).lib,write_views.tcl \
-		VIEW_CORNER=shift_$(1) $$(call bank_shift_libraries,$(1)) VIEW_SDC=$(BANK_SHIFT_SDC) VIEW_LIB=$$@)
+		VIEW_CORNER=shift_$(1) $$(call bank_shift_libraries,$(1)) VIEW_SDC=$(BANK_SHIFT_SDC) VIEW_SPEF=$(BANK_SPEF) VIEW_LIB=$$@)
 
-$(TOP_OUT)/gulch_idb_shift_$(1).lib: $(call content,$(FLOW_BUILD)/top/final.def $(TOP_SHIFT_SDC) flow/write_views.tcl \
+$(TOP_OUT)/gulch_idb_shift_$(1).lib: $(call content,$(FLOW_BUILD)/top/final.def $(TOP_SPEF) $(TOP_SHIFT_SDC) flow/write_views.tcl \
                                        $(BANK_OUT)/crossing_bank_shift_$(1).lib)
 	mkdir -p $$(@D) $(VIEW_LOGS)
 	$$(call view_session,top,$(VIEW_LOGS),gulch_idb_shift_$(1).lib,write_views.tcl \
-		VIEW_CORNER=shift_$(1) $$(call top_shift_libraries,$(1)) VIEW_SDC=$(TOP_SHIFT_SDC) VIEW_LIB=$$@)
+		VIEW_CORNER=shift_$(1) $$(call top_shift_libraries,$(1)) VIEW_SDC=$(TOP_SHIFT_SDC) VIEW_SPEF=$(TOP_SPEF) VIEW_LIB=$$@)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call shift_liberty,$(corner))))
 
@@ -116,11 +120,16 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call shift_liberty,$(corner))))
 # Netlists, parasitics and constraints of both levels
 # ----------------------------------------------------------------------------
 
+# The parasitics are those the timing views were written from.
 # $(1) level folder, $(2) design, $(3) output folder
 define level_views
-$(3)/$(2).v $(3)/$(2).supply.v $(3)/$(2).spef &: $(call content,$(FLOW_BUILD)/$(1)/final.def flow/handoff_netlist.tcl)
+$(3)/$(2).v $(3)/$(2).supply.v &: $(call content,$(FLOW_BUILD)/$(1)/final.def flow/handoff_netlist.tcl)
 	mkdir -p $(3) $(VIEW_LOGS)
 	$$(call view_session,$(1),$(VIEW_LOGS),$(2).netlist,handoff_netlist.tcl VIEW_DIR=$(3))
+
+$(3)/$(2).spef: $(call content,$(FLOW_BUILD)/$(1)/final.spef)
+	mkdir -p $(3)
+	cp $(FLOW_BUILD)/$(1)/final.spef $$@
 endef
 $(eval $(call level_views,bank,crossing_bank,$(BANK_OUT)))
 $(eval $(call level_views,top,gulch_idb,$(TOP_OUT)))

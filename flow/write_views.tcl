@@ -13,7 +13,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEW_SPEF)
 
 # The top's tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]
