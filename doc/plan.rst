@@ -491,10 +491,13 @@ memory output in its cone), because scan_out is also seen in functional mode.
 
 Each segment takes the top flops of its clock nearest to its bank's scan input, the
 bank farthest from the clock's flops choosing first, and ends on the allowed flop
-nearest to that input. The link into a bank has no setup arc in the bank's timing
-view, whose scan inputs move data in shift mode only, so the router does not repair
-it for the functional period, and flat timing, whose scan-input checks have no
-condition on scan_en, times it there. The banks' scan inputs face away from the
+nearest to that input. The functional constraints cut the setup from the bank's
+scan inputs, since they move data in shift mode only, but the bank's timing views
+are written with that cut lifted, so they carry setup and hold arcs on scan_in[0]
+(clk_a) and scan_in[1] (clk_b) and every other arc stays as the functional
+constraints give it. The top's flow therefore times and repairs the link into each
+bank at the functional period, as flat timing, whose scan-input checks have no
+condition on scan_en, times it. The banks' scan inputs face away from the
 center (west edges, mirrored for banks 2 and 3), so the links run 200 to 310 um.
 Segments cut from the band order instead ended up to 555 um from the far bank's
 input and missed flat timing by 65.9 ps in functional mode (run r10).

@@ -13,6 +13,15 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+
+# Scan inputs in functional terms, where the level asks for it
+# The functional constraints cut the setup from the scan inputs, so the view
+# would carry their hold alone, and the top could not time its scan links
+# into the level. Lifting the cut adds their setup arcs and leaves every
+# other arc as it was.
+if { [info exists ::env(TIME_SCAN_PORTS)] && $::env(TIME_SCAN_PORTS) == 1 } {
+  unset_path_exceptions -setup -from [get_ports scan_in*]
+}
 read_spef $::env(VIEW_SPEF)
 
 # The top's tree supplies the source latency
