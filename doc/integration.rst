@@ -309,14 +309,16 @@ LEVEL.lef                     abstract written from the final database: signal p
 LEVEL_CORNER.lib              timing model at SS (slow), TT (typical) and FF (fast),
                               each written in a session that reads only its corner's
                               libraries, from the functional constraints without the
-                              input driving cell, on the extracted wires
+                              input driving cell, on the parasitics of LEVEL.spef; the
+                              bank's also carry setup arcs on its scan inputs
 LEVEL_shift_CORNER.lib        timing model of shift mode at the same three corners,
                               written in the same way from the shift constraints, the
                               top's over the bank's shift view
 LEVEL.v                       netlist without supplies and without fill, decap, tap and
                               endcap cells
 LEVEL.supply.v                netlist with VDD and VSS connected, every cell included
-LEVEL.spef                    parasitics extracted with the kit's extraction rules
+LEVEL.spef                    parasitics extracted in OpenROAD with the kit's extraction
+                              rules and the platform's via resistance
 LEVEL.MODE.sdc                constraints of the func and shift modes, written from a
                               session on the final layout with every budget resolved to
                               a number and a reference pin; they read no other file
@@ -325,13 +327,47 @@ LEVEL.MODE.sdc                constraints of the func and shift modes, written f
 The kit's extraction rules hold one extraction model, so one SPEF serves the slow,
 typical and fast corners, as it does in sign-off.
 
-LEVEL.spef and the timing models come from the router's extraction, which gives the
-vias no resistance. Sign-off's extraction gives them the platform's values, and on a
-trial layout it read a write-bus bit of eight repeater stages 19 ps slower than the
-router did (run r20). The top's routed ECO times on an extraction with via resistance,
-and sign-off and the flat timing of both levels pass on it, but paths in the views
-with many vias may be a few ps fast; the chip's own extraction of the block should
-take the place of LEVEL.spef.
+LEVEL.spef and the timing models come from OpenROAD's extraction of the final DEF,
+with each cut layer at the platform's via resistance, as sign-off extracts. The
+router's own extraction gives the vias no resistance, and on a trial layout it read a
+write-bus bit of eight repeater stages 19 ps faster than sign-off did (run r20). Both
+levels' routed ECOs time on the same extraction.
+
+The functional constraints cut the setup from the bank's scan inputs, which move
+data in shift mode only. The bank's functional views are written with that cut
+lifted, so scan_in[0] has setup and hold arcs on clk_a and scan_in[1] on clk_b, and
+the top times the scan links into the banks through them. Every other arc is as the
+functional constraints give it.
+
+The following table compares three arcs of the bank's slow view with sign-off's
+figures for the same paths, on a build of commit e67a360 at release 2.0's
+constraints (clk_a at 833 ps) and the slack check of sign-off alone. Each arc is
+read at the slews and load of sign-off's path (clock 33.6 ps at launch and 32.4 ps at
+capture, data 17.8 ps at a_wr_size[0] and 21.6 ps at scan_in[0], 5 fF on the output).
+Sign-off's figures count from the clk_a pin, after its driving cell, and leave out
+the 27 ps uncertainty. Sign-off's report gives the two input paths in full and the
+output path by its slack alone, so all three were split into arcs in a timer session
+on sign-off's own SS parasitics and constraints, which gave the same slacks (28.9,
+17.4 and 11.7 ps) and the same worst setup and hold. The last column is that session
+with the derates taken off. The router's column is the same view written from the
+router's extraction of the same layout.
+
+==================================  ===============  ============  ==========  ==========
+Arc, slow corner (ps)               View, router's   View, with    Sign-off    Sign-off,
+                                    extraction       via R                     no derate
+==================================  ===============  ============  ==========  ==========
+clk_a to a_push_valid, rise, late   292.3            291.4         304.8       290.3
+a_wr_size[0] setup to clk_a, fall   -13.2            -13.2         -11.2       -23.0
+scan_in[0] setup to clk_a, fall     -9.0             -9.4          -9.1        -21.3
+(shift mode at sign-off)
+==================================  ===============  ============  ==========  ==========
+
+The via resistance moves the bank's arcs by 1 ps or less, since its port paths are
+short. The setup arcs lie within 2 ps of sign-off's derated figures. The
+clock-to-output arc matches sign-off's figure without derate, and the top's
+constraints derate it as a cell: through u_bank0 a timer session on the top read
+296.5 ps with the 5% derate and 282.4 ps without it. The scan_in[0] arc of the functional view equals
+that of the shift view.
 
 ``make views-check`` reads each view once in a fresh session of the router and keeps
 the session's log as readback_NAME.log beside the views. It reads the LEF on the
