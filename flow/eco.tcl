@@ -191,7 +191,8 @@ if { [info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER) > 0 } {
   remove_fillers
   set before [cell_snapshot]
   global_route -start_incremental
-  repair_timing -recover_power $::env(ECO_RECOVER) -setup_margin $::env(ECO_RECOVER_AIM)
+  repair_timing -recover_power $::env(ECO_RECOVER) -setup_margin $::env(ECO_SETUP_AIM)
+  repair_design -slew_margin 10 -cap_margin 10
   if { [sta::worst_slack -min] < $hold_aim } {
     repair_timing -hold -hold_margin $hold_aim
   }
@@ -199,14 +200,14 @@ if { [info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER) > 0 } {
   report_round recovery
   # The new wires of the rerouted nets cost some paths more than the
   # recovery allowed for: those under the setup aim are repaired back to it.
-  # Smaller drivers on long nets can break the slew limit (run r21: 0.2524
-  # ns against 0.25 at sign-off), so slew and load are repaired again first.
+  # Smaller drivers on long nets can also break the slew limit (run r21:
+  # 0.2524 ns against 0.25 at sign-off), so slew and load come first.
   set setup_aim $::env(ECO_SETUP_AIM)
-  remove_fillers
-  set before [cell_snapshot]
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  if { [cells_changed $before] || [sta::worst_slack -min] < $hold_aim || [sta::worst_slack -max] < $setup_aim } {
+  if { [sta::worst_slack -min] < $hold_aim || [sta::worst_slack -max] < $setup_aim } {
+    remove_fillers
+    set before [cell_snapshot]
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
     if { [sta::worst_slack -max] < $setup_aim } {
       repair_timing -setup -setup_margin $setup_aim
     }
@@ -215,9 +216,6 @@ if { [info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER) > 0 } {
     }
     legalise_and_route $before after_recovery
     report_round after_recovery
-  } else {
-    global_route -end_incremental
-    filler_placement $::env(FILL_CELLS)
   }
 }
 

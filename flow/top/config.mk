@@ -185,7 +185,4 @@ export OPEN_EXTRACTION_EXE ?= openroad
 # with slack that give it up, in percent.
 export ECO_RECOVER          = 100
 export ECO_SETUP_AIM        = $(SETUP_SLACK_MARGIN)
-# The recovery itself stops 25 ps short of the limit: at 833 ps the reroute
-# after it cost some write-bus paths up to 95 ps (run r21, +10 to -85.6 ps),
-# which the repair after it had to win back.
-export ECO_RECOVER_AIM      = 25
+
