@@ -202,8 +202,12 @@ if { [info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER) > 0 } {
   # recovery allowed for: those under the setup aim are repaired back to it.
   # Smaller drivers on long nets can also break the slew limit (run r21:
   # 0.2524 ns against 0.25 at sign-off), so slew and load come first.
+  # Each reroute moves wires again, so the repair is repeated on the new
+  # extraction, up to three rounds (run r22: one round left -3.3 ps).
   set setup_aim $::env(ECO_SETUP_AIM)
-  if { [sta::worst_slack -min] < $hold_aim || [sta::worst_slack -max] < $setup_aim } {
+  set round 0
+  while { $round < 3 && ([sta::worst_slack -min] < $hold_aim || [sta::worst_slack -max] < $setup_aim) } {
+    incr round
     remove_fillers
     set before [cell_snapshot]
     global_route -start_incremental
@@ -214,8 +218,8 @@ if { [info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER) > 0 } {
     if { [sta::worst_slack -min] < $hold_aim } {
       repair_timing -hold -hold_margin $hold_aim
     }
-    legalise_and_route $before after_recovery
-    report_round after_recovery
+    legalise_and_route $before after_recovery_$round
+    report_round after_recovery_$round
   }
 }
 
