@@ -70,7 +70,7 @@ mutually asynchronous and need no phase relation.
 =========  ==========  =========  =====  ==================================
 Pin        Frequency   Shift      Edge   Reset pin
 =========  ==========  =========  =====  ==================================
-clk_a      1.1 GHz     100 MHz    north  rst_a_n, with domain A
+clk_a      1.2 GHz     100 MHz    north  rst_a_n, with domain A
 clk_b      1.0 GHz     100 MHz    south  rst_b_n, with domain B
 clk_cfg    200 MHz     100 MHz    west   rst_cfg_n, with the ring
 =========  ==========  =========  =====  ==================================
@@ -132,12 +132,12 @@ must need no hold time past that edge.
 =====================================  =======  =======  ==================
 Ports                                  Clock    Period   Max delay
 =====================================  =======  =======  ==================
-inputs a_rx_*, a_tx_tready, a_time     clk_a    909 ps   360 ps
-outputs a_rx_tready, a_tx_*, a_crd_*   clk_a    909 ps   360 ps
+inputs a_rx_*, a_tx_tready, a_time     clk_a    833 ps   360 ps
+outputs a_rx_tready, a_tx_*, a_crd_*   clk_a    833 ps   360 ps
 inputs b_rx_*, b_tx_tready, b_time     clk_b    1000 ps  400 ps
 outputs b_rx_tready, b_tx_*, b_crd_*   clk_b    1000 ps  400 ps
 ring_in_*, ring_out_*                  clk_cfg  5000 ps  2500 ps
-scan_in, scan_out [0, 2, 4, 6, 8]      clk_a    909 ps   360 ps, hold only
+scan_in, scan_out [0, 2, 4, 6, 8]      clk_a    833 ps   360 ps, hold only
 scan_in, scan_out [1, 3, 5, 7, 9]      clk_b    1000 ps  400 ps, hold only
 scan_in, scan_out [10]                 clk_cfg  5000 ps  2500 ps, hold only
 =====================================  =======  =======  ==================
@@ -159,7 +159,7 @@ clock uncertainty, hold                       8 ps
 on-chip variation                             5% early and late, cells and wires
 rst_a_n, rst_b_n, rst_cfg_n, functional mode  one period of their own clock, no hold
 rst_a_n, rst_b_n, rst_cfg_n, shift mode       5 ns, no hold
-crossings between the clocks                  909 ps, 1000 ps where clk_a is not involved
+crossings between the clocks                  833 ps, 1000 ps where clk_a is not involved
 ============================================  ===========================================
 
 5 Supply

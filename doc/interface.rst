@@ -7,7 +7,7 @@ Gulch-IDB interface specification
 
 Gulch-IDB is the inter-domain bridge of a USB4 host router. It carries tunneled
 transport packets between the router cores of two clock domains, domain A on clk_a
-(1.1 GHz) and domain B on clk_b (1.0 GHz). A register ring node on clk_cfg (200 MHz)
+(1.2 GHz from release 2.0, 1.1 GHz before) and domain B on clk_b (1.0 GHz). A register ring node on clk_cfg (200 MHz)
 configures it. The three clocks are mutually asynchronous. Each direction, AB from
 core A to core B and BA from core B to core A, has its own ingress, path table,
 buffers, egress and credit return. This document describes AB where the two

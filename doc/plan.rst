@@ -6,7 +6,7 @@ Gulch-IDB implementation plan
 ========
 
 Gulch-IDB carries USB4 transport packets between the router cores of domain A
-(clk_a, 1.1 GHz) and domain B (clk_b, 1.0 GHz), and a register ring node on clk_cfg
+(clk_a, 1.2 GHz) and domain B (clk_b, 1.0 GHz), and a register ring node on clk_cfg
 (200 MHz) configures it. Each direction has an ingress and a path table at the top in
 its source domain, a buffer in each of four crossing banks, and an egress and a credit
 return at the top. The ports, formats, registers and reset behaviour are specified in
@@ -62,7 +62,7 @@ and every crossing between them passes a sync_2ff or a Gray-coded count.
 =========  =========  ================  ==================  =====  ==========
 Clock      Period     Setup unc.        Hold unc.           Edge   Shift mode
 =========  =========  ================  ==================  =====  ==========
-clk_a      0.909 ns   27 ps             8 ps                north  10 ns
+clk_a      0.833 ns   27 ps             8 ps                north  10 ns
 clk_b      1.000 ns   30 ps             8 ps                south  10 ns
 clk_cfg    5.000 ns   150 ps            8 ps                west   10 ns
 =========  =========  ================  ==================  =====  ==========
@@ -427,7 +427,23 @@ setup, recovery        none    10 ps   the top's routed ECO gives setup slack be
                                        setup within 0.5 ps of sign-off (r20), and repairs paths that
                                        the rerouted wires took under the margin back to it
 slew and load          20%     20%     extraction reads long nets slower than the global route
+slew, recovery         none    10%     smaller drivers after the recovery broke the slew limit by
+                                       2.4 ps at sign-off (r21), so the recovery and the repair
+                                       after it repair slew and load on extracted wires
+port share             200 ps  -       the bank's part of each port path; at 833 ps the corridor
+                                       gets 633 ps on clk_a and 800 ps on clk_b, and after repair
+                                       the bank's inputs kept +15.5 ps and its outputs +25.9 ps,
+                                       the top's corridor classes +74.6 ps or more (r21)
+repeaters              -       BUFx4+  on the strip's buses, at most 150 um apart; the write bus
+                                       kept +74.6 ps after repair at 833 ps, +89.1 at 909 (r21)
 =====================  ======  ======  ==========================================================
+
+Release 2.0 runs clk_a at 833 ps. Run r21 read every path class of both
+levels at the new period after placement, after the tree's repair and after
+routing, and found that these margins stand without change. The per-path
+credit check stays within one clk_a cycle (+54.5 ps after repair at 833 ps,
+r21), and no pipeline or latency changed, so the credit return bound of 2
+clk_b and 8 clk_a cycles stays in cycles.
 
 Until release 1.2 the bank's hold aim was 15 ps, which padded every short path
 and scan link under it (run r17).

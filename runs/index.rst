@@ -74,3 +74,4 @@ The records below give cause, fix and figures for each run.
    r18_recovery_trials
    r19_release_1_3
    r20_recovery_release_1_3
+   r21_speed_grade_833
