@@ -118,7 +118,8 @@ clean:
 # ----------------------------------------------------------------------------
 # Every level from the committed files to GDS, the whole sign-off run of each
 # level and the project's own checks. Once the layouts and views stand, the
-# two sign-off runs go to the background and the own checks run beside them.
+# two sign-off runs go to the background and the own checks run beside them;
+# flat timing, which reads both runs' netlists and parasitics, runs after them.
 # Each step runs even when an earlier one failed, and the target fails when
 # any did. $(PHASES) gets each phase's start and end.
 SIGNOFF_JOBS   ?= 4
@@ -126,7 +127,7 @@ LAYOUT_THREADS ?= 8
 
 SIGNOFF_FLAGS  ?= --record
 PHASES         := $(BUILD)/signoff/phases.txt
-OWN_CHECKS     := check-cells views-check flat-timing scan-check x-check checks-bad formal-mutant98 \
+OWN_CHECKS     := check-cells views-check scan-check x-check checks-bad formal-mutant98 \
                   formal-mutant98-bad saturation-bench saturation-bench-bad saturation-bench-mutant \
                   cell-bars cell-bars-bad formal-mutant98-assumptions formal-mutant98-assumptions-bad \
                   formal-mutant98-assumptions-counts
@@ -151,6 +152,7 @@ signoff:
 	done; \
 	wait $$bank || { echo "sign-off run of crossing_bank FAILED"; status=1; }; \
 	wait $$top || { echo "sign-off run of gulch_idb FAILED"; status=1; }; \
+	( $(call phase,flat-timing,$(MAKE) flat-timing) ) || { echo "own check flat-timing FAILED"; status=1; }; \
 	tail -n 1 $(BUILD)/signoff/bank_full.log $(BUILD)/signoff/top_full.log; \
 	cat $(PHASES); \
 	exit $$status
