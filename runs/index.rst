@@ -75,3 +75,4 @@ The records below give cause, fix and figures for each run.
    r19_release_1_3
    r20_recovery_release_1_3
    r21_speed_grade_833
+   r22_release_2_0
