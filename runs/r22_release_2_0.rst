@@ -166,7 +166,8 @@ bank's run under the release bars beside it (SIGNOFF PASS). Flat timing ran
 beside the sign-off runs before they had written the parasitics that it
 reads and failed on the missing file; commit a344b19 runs it after them, and
 ``make flat-timing`` on the same build after the top's run gave the result in
-section 2.5.
+section 2.5. The top's run under the release bars followed on the same build
+from 16:23 to 17:06 (SIGNOFF PASS, 30 checks, record 18 of 18).
 
 ::
 
@@ -197,7 +198,7 @@ section 2.5.
 Run                                crossing_bank                gulch_idb
 =================================  ===========================  ===========================
 whole run, ``--record``            SIGNOFF PASS, 28 checks      SIGNOFF PASS, 29 checks
-under the release bars             SIGNOFF PASS, 29 checks      not run (see README)
+under the release bars             SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks
 mutants, all / control             29 of 30 / 20 of 20          30 of 30 / 19 of 20
 coverage, lines and branches       100% / 100%                  100% / 100%
 =================================  ===========================  ===========================

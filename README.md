@@ -24,7 +24,7 @@ It failed on three items: the listed counts proof of mutant 98
 written the parasitics it reads (fixed in commit a344b19 and run afterwards
 on the same build, see below), and the top's sign-off run, which the machine
 stopped for want of memory while a second top run went beside it and which
-was run again on the same build. Both levels give SIGNOFF PASS on the whole run at 833 ps (the top's from its repeat on the same build), every goal of the release that sign-off measures among them, and the bank gives SIGNOFF PASS under the release bars; the top's run under the release bars is open (below). Every figure below comes from run r22 unless its row names another run. The sign-off command is a tool
+was run again on the same build. Both levels give SIGNOFF PASS on the whole run at 833 ps (the top's from its repeat on the same build), every goal of the release that sign-off measures among them, and both levels give SIGNOFF PASS under the release bars (bank 29 checks, top 30, the top's run after the repeat, from 16:23 to 17:06). Every figure below comes from run r22 unless its row names another run. The sign-off command is a tool
 the project needs; tools/ names the other tools and the steps they run.
 Release 1.3 (commit 39484e8, clk_a at 909 ps) stays rebuildable from its own
 commit.
@@ -55,6 +55,7 @@ Phase times of run r22 (build/signoff/phases.txt, 15-core machine, layout at
 | formal-mutant98-assumptions-counts | 15:35 | 16:06 | 31 | 2 |
 | signoff_gulch_idb, repeated on the same build | 15:39 | 16:22 | 42 | 0 |
 | signoff_crossing_bank --release, beside it | 15:39 | 16:22 | 42 | 0 |
+| signoff_gulch_idb --release, after it | 16:23 | 17:06 | 43 | 0 |
 
 Changes from release 1.3 (runs r21 and r22):
 - clk_a moves from 909 to 833 ps in both levels' functional constraints; the
@@ -161,8 +162,8 @@ both levels to GDS with scan, clock trees, routing and the scripted ECO stage
 with the top's recovery, the hand-off views of both levels (`make views`, read
 back by `make views-check`, now on OpenROAD's extraction and with the bank's
 scan arcs), the whole sign-off of both levels at 833 ps (SIGNOFF PASS, run
-r22) with every goal of release 2.0 that sign-off measures, the bank under
-the release bars (SIGNOFF PASS, 29 checks), and the project's own checks on the same
+r22) with every goal of release 2.0 that sign-off measures, both levels under
+the release bars (SIGNOFF PASS, 29 checks at the bank and 30 at the top), and the project's own checks on the same
 layouts: flat timing of both levels together in both modes at SS and FF, scan
 shift through all eleven chains, the four-state check on the RTL and the
 netlists, cell use, the cell bars, the views' read-back with the GDS, the
@@ -172,12 +173,6 @@ minutes). The records are runs/r21_speed_grade_833.rst and
 runs/r22_release_2_0.rst.
 
 Open:
-- The top's run under the release bars at release 2.0 had not ended when
-  these records landed. Its whole run had to be repeated after the machine
-  ran out of memory with two top runs side by side; the repeat passed, and
-  runs/signoff.csv holds its recorded figures, against which
-  `signoff run signoff/gulch_idb.toml --release` compares. Until that run
-  passes, release 2.0 is not signed off under the release bars at the top.
 - `make signoff` at 7780acd exited non-zero: the counts proof below (listed),
   flat timing started before the sign-off runs had written its inputs (the
   ordering is fixed at a344b19; `make flat-timing` on the same build then
