@@ -118,10 +118,13 @@ clean:
 # ----------------------------------------------------------------------------
 # Every level from the committed files to GDS, the whole sign-off run of each
 # level and the project's own checks. Once the layouts and views stand, the
-# two sign-off runs go to the background and the own checks run beside them;
-# flat timing, which reads both runs' netlists and parasitics, runs after them.
-# Each step runs even when an earlier one failed, and the target fails when
-# any did. $(PHASES) gets each phase's start and end.
+# sign-off runs go to the background and the own checks run beside them. The
+# top's run starts only once the bank's whole run has passed on the same GDS,
+# since the top's levels and power checks read that run; a bank run that
+# fails leaves the top's run out, and the target fails. Flat timing, which
+# reads both runs' netlists and parasitics, runs after them. Each other step
+# runs even when an earlier one failed, and the target fails when any did.
+# $(PHASES) gets each phase's start and end.
 SIGNOFF_JOBS   ?= 4
 LAYOUT_THREADS ?= 8
 
@@ -143,17 +146,19 @@ signoff:
 	( $(call phase,layouts,$(MAKE) lib synth && $(MAKE) FLOW_THREADS=$(LAYOUT_THREADS) ROUTE_THREADS=$(LAYOUT_THREADS) \
 		flow-bank-final bank-views flow-top-final cell-use routed-pictures routed-reports stage-cells \
 		&& $(MAKE) -j $(SIGNOFF_JOBS) views) ) || status=1; \
-	( $(call phase,signoff_crossing_bank,signoff run signoff/crossing_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-		--out $(BUILD)/signoff/bank_full > $(BUILD)/signoff/bank_full.log 2>&1) ) & bank=$$!; \
-	( $(call phase,signoff_gulch_idb,signoff run signoff/gulch_idb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-		--out $(BUILD)/signoff/top_full > $(BUILD)/signoff/top_full.log 2>&1) ) & top=$$!; \
+	rm -f $(BUILD)/signoff/bank_full.log $(BUILD)/signoff/top_full.log; \
+	( ( $(call phase,signoff_crossing_bank,signoff run signoff/crossing_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		--out $(BUILD)/signoff/bank_full > $(BUILD)/signoff/bank_full.log 2>&1) ) \
+	  || { echo "sign-off run of crossing_bank FAILED; the top's run is left out"; exit 1; }; \
+	  ( $(call phase,signoff_gulch_idb,signoff run signoff/gulch_idb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		--out $(BUILD)/signoff/top_full > $(BUILD)/signoff/top_full.log 2>&1) ) \
+	  || { echo "sign-off run of gulch_idb FAILED"; exit 1; } ) & runs=$$!; \
 	for check in $(OWN_CHECKS); do \
 		( $(call phase,$$check,$(MAKE) $$check) ) || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
-	wait $$bank || { echo "sign-off run of crossing_bank FAILED"; status=1; }; \
-	wait $$top || { echo "sign-off run of gulch_idb FAILED"; status=1; }; \
+	wait $$runs || status=1; \
 	( $(call phase,flat-timing,$(MAKE) flat-timing) ) || { echo "own check flat-timing FAILED"; status=1; }; \
-	tail -n 1 $(BUILD)/signoff/bank_full.log $(BUILD)/signoff/top_full.log; \
+	tail -n 1 $(BUILD)/signoff/bank_full.log $(BUILD)/signoff/top_full.log 2>/dev/null; \
 	cat $(PHASES); \
 	exit $$status
 

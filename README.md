@@ -24,7 +24,14 @@ It failed on three items: the listed counts proof of mutant 98
 written the parasitics it reads (fixed in commit a344b19 and run afterwards
 on the same build, see below), and the top's sign-off run, which the machine
 stopped for want of memory while a second top run went beside it and which
-was run again on the same build. Both levels give SIGNOFF PASS on the whole run at 833 ps (the top's from its repeat on the same build), every goal of the release that sign-off measures among them, and both levels give SIGNOFF PASS under the release bars (bank 29 checks, top 30, the top's run after the repeat, from 16:23 to 17:06). Every figure below comes from run r22 unless its row names another run. The sign-off command is a tool
+was run again on the same build. A later rebuild of e6ba2a1 from a fresh
+clone showed a fourth fault: `make signoff` at e6ba2a1 gives SIGNOFF FAIL at
+the top on `levels` and `record`, since it starts the top's run beside the
+bank's and the top's levels and power checks then find no passing bank run
+on the same GDS; the top's PASS of run r22 comes from a repeat on the same
+build after the bank's run had passed. The ordering is corrected in the
+commit after e6ba2a1 (the top's run starts once the bank's has passed); a new
+`make signoff` of release 2.0 from a clean checkout is under way. Both levels give SIGNOFF PASS on the whole run at 833 ps (the top's from its repeat on the same build), every goal of the release that sign-off measures among them, and both levels give SIGNOFF PASS under the release bars (bank 29 checks, top 30, the top's run after the repeat, from 16:23 to 17:06). Every figure below comes from run r22 unless its row names another run. The sign-off command is a tool
 the project needs; tools/ names the other tools and the steps they run.
 Release 1.3 (commit 39484e8, clk_a at 909 ps) stays rebuildable from its own
 commit.
@@ -225,8 +232,8 @@ shared the machine.
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the whole sign-off run of each level in the background beside the project's
-own checks, then flat timing on both runs' results, and fails when any of them
-fails. build/signoff/phases.txt gives each phase's times. `make signoff
+own checks, the top's only after the bank's has passed on the same GDS, then
+flat timing on both runs' results, and fails when any of them fails. build/signoff/phases.txt gives each phase's times. `make signoff
 SIGNOFF_FLAGS=--release` applies the release bars. Two top-level sign-off
 runs at once need more than the machine's 47 GB: run r22 lost one to the
 kernel's memory limit. A stage is redone when the
