@@ -3,7 +3,22 @@
 # ============================================================================
 
 SHELL       := /bin/bash
+
+# Outline: the strip of release 2.0, or the vertical derivative, which builds
+# into a folder of its own and signs off under configurations of its own
+VARIANT     ?= strip
+ifeq ($(VARIANT),strip)
 BUILD       ?= build
+VARIANT_TAG :=
+else ifeq ($(VARIANT),vertical)
+BUILD       ?= build/vertical
+VARIANT_TAG := _vertical
+else
+$(error VARIANT is strip or vertical, not '$(VARIANT)')
+endif
+export VARIANT
+BANK_TOML   := signoff/crossing_bank$(VARIANT_TAG).toml
+TOP_TOML    := signoff/gulch_idb$(VARIANT_TAG).toml
 THREADS     ?= 4
 LEVELS      := crossing_bank gulch_idb
 
@@ -107,8 +122,8 @@ $(addprefix $(BUILD)/model/,$(MODEL_RUNS)): | $(BUILD)/model/rumur.found
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run signoff/gulch_idb.toml --only lock,design,bench --out $(BUILD)/signoff/bench_gulch_idb
-	signoff run signoff/crossing_bank.toml --only lock,design,bench --out $(BUILD)/signoff/bench_crossing_bank
+	signoff run $(TOP_TOML) --only lock,design,bench --out $(BUILD)/signoff/bench_gulch_idb
+	signoff run $(BANK_TOML) --only lock,design,bench --out $(BUILD)/signoff/bench_crossing_bank
 
 clean:
 	rm -rf $(BUILD)/*
@@ -147,10 +162,10 @@ signoff:
 		flow-bank-final bank-views flow-top-final cell-use routed-pictures routed-reports stage-cells \
 		&& $(MAKE) -j $(SIGNOFF_JOBS) views) ) || status=1; \
 	rm -f $(BUILD)/signoff/bank_full.log $(BUILD)/signoff/top_full.log; \
-	( ( $(call phase,signoff_crossing_bank,signoff run signoff/crossing_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	( ( $(call phase,signoff_crossing_bank,signoff run $(BANK_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/bank_full > $(BUILD)/signoff/bank_full.log 2>&1) ) \
 	  || { echo "sign-off run of crossing_bank FAILED; the top's run is left out"; exit 1; }; \
-	  ( $(call phase,signoff_gulch_idb,signoff run signoff/gulch_idb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  ( $(call phase,signoff_gulch_idb,signoff run $(TOP_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/top_full > $(BUILD)/signoff/top_full.log 2>&1) ) \
 	  || { echo "sign-off run of gulch_idb FAILED"; exit 1; } ) & runs=$$!; \
 	for check in $(OWN_CHECKS); do \

@@ -21,6 +21,7 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	BUILD_DIR=$(abspath $(BUILD)) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	VARIANT=$(VARIANT) \
 	$(PNR_FLOW_VARS)
 endef
 
@@ -63,9 +64,9 @@ ci-place: flow-bank-global ci-bank-checks check-floorplan-case flow-top-global
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(FLOW_BUILD)/top/3_3_place_gp.def \
 		--config flow/top/config.mk --lef $(FLOW_BUILD)/bank/crossing_bank.lef \
 		--lef $(TABLE_LEF_TOP)
-	signoff run signoff/crossing_bank.toml --early $(FLOW_BUILD)/bank/3_3_place_gp.def \
+	signoff run $(BANK_TOML) --early $(FLOW_BUILD)/bank/3_3_place_gp.def \
 		--out $(abspath $(BUILD))/signoff_early_bank
-	signoff run signoff/gulch_idb.toml --early $(FLOW_BUILD)/top/3_3_place_gp.def \
+	signoff run $(TOP_TOML) --early $(FLOW_BUILD)/top/3_3_place_gp.def \
 		--out $(abspath $(BUILD))/signoff_early_top
 
 # Unconstrained endpoints, names that match nothing, illegal macros and open
@@ -94,7 +95,8 @@ PYTHON_EXE ?= /opt/eda/bin/python
 BANK_RESULTS    = $(call flow_results,bank,crossing_bank)
 BANK_NETLIST   ?= $(BUILD)/synth/crossing_bank/synth.v
 BANK_SDC       ?= constraints/crossing_bank.func.sdc
-BANK_HOOKS      = $(wildcard flow/bank/*.tcl flow/bank/config.mk) flow/scan.tcl flow/dont_use.tcl tools/pnr_setup.tcl tools/pnr_rc.tcl
+VARIANT_HOOKS   = $(wildcard flow/$(VARIANT)/*)
+BANK_HOOKS      = $(wildcard flow/bank/*.tcl flow/bank/config.mk) $(VARIANT_HOOKS) flow/pins.tcl flow/scan.tcl flow/dont_use.tcl tools/pnr_setup.tcl tools/pnr_rc.tcl
 
 $(FLOW_BUILD)/bank/2_floorplan.def: $(call content,$(BANK_NETLIST) $(BANK_SDC) $(BANK_HOOKS) $(DONT_USE_FILE))
 	mkdir -p $(BANK_RESULTS)
@@ -212,7 +214,7 @@ TOP_NETLIST    ?= $(BUILD)/synth/gulch_idb/synth.v
 TOP_SDC        ?= constraints/gulch_idb.func.sdc
 # Every stage of the top times the banks through their views, so a new view
 # redoes the stages even where the floorplan comes out the same.
-TOP_HOOKS       = $(wildcard flow/top/*.tcl flow/top/config.mk) flow/scan.tcl flow/repeaters.tcl flow/dont_use.tcl tools/pnr_setup.tcl tools/pnr_rc.tcl \
+TOP_HOOKS       = $(wildcard flow/top/*.tcl flow/top/config.mk) $(VARIANT_HOOKS) flow/pins.tcl flow/tracks.tcl flow/scan.tcl flow/repeaters.tcl flow/dont_use.tcl tools/pnr_setup.tcl tools/pnr_rc.tcl \
                   $(FLOW_BUILD)/bank/crossing_bank.lef $(BANK_VIEWS)
 
 # Run-time copy of the table's abstract

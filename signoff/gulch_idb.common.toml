@@ -53,21 +53,24 @@ output_ns = [0.0, 2.0]
 # macro.
 [[macro]]
 name  = "fakeram7_2048x39"
-lef   = "build/flow/top/fakeram7_2048x39.lef"
+lef   = "$build/flow/top/fakeram7_2048x39.lef"
 model = ["macros/fakeram7_2048x39.v"]
 
 # Elastic buffer inside each bank
 [[macro]]
 name  = "sram_2clk_128x64"
-lef   = "build/lib/sram_2clk_128x64.lef"
-lib   = { typical = "build/lib/sram_2clk_128x64.lib" }
+lef   = "$build/lib/sram_2clk_128x64.lef"
+lib   = { typical = "$build/lib/sram_2clk_128x64.lib" }
 model = ["macros/sram_2clk_128x64.v"]
 
+# Its whole run must have passed on the same GDS; make signoff writes it to
+# bank_full in the outline's build folder.
 [[macro]]
-name = "crossing_bank"
-lef  = "$bank_views/crossing_bank.lef"
-gds  = "$bank_views/final.gds"
-lib  = { slow = "$bank_views/crossing_bank_slow.lib", typical = "$bank_views/crossing_bank_typical.lib", fast = "$bank_views/crossing_bank_fast.lib" }
+name   = "crossing_bank"
+report = "$build/signoff/bank_full/report.json"
+lef    = "$bank_views/crossing_bank.lef"
+gds    = "$bank_views/final.gds"
+lib    = { slow = "$bank_views/crossing_bank_slow.lib", typical = "$bank_views/crossing_bank_typical.lib", fast = "$bank_views/crossing_bank_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Resets and clock domain crossings

@@ -8,6 +8,7 @@ design  = "designs/gulch_idb.json"
 # Views of the placed crossing bank; an early run may point them at the
 # bank's budget view.
 [vars]
+build      = "build"
 bank_views = "build/flow/bank"
 
 [files]

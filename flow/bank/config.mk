@@ -71,6 +71,7 @@ export POST_PDN_TCL         = $(GULCH_FLOW_DIR)/grid_check.tcl
 #                  the 2 um keep-outs) are long enough to get taps
 #   keep-out       2 um of cut rows around every macro
 export BUFFER_PIN_CHANNEL   = 20.0
+export BUFFER_ARRANGEMENT   = row
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export MACRO_PLACE_HALO     = 2 2
@@ -169,3 +170,13 @@ export ECO_HOLD_MARGIN      = 6
 # as a short (see extract_open.tcl).
 export ECO_OPEN_EXTRACTION  = 1
 export OPEN_EXTRACTION_EXE ?= openroad
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# A derivative's own floorplan settings replace the strip's above
+VARIANT                    ?= strip
+ifneq ($(VARIANT),strip)
+include $(GULCH_FLOW_DIR)/$(VARIANT)/bank.mk
+endif

@@ -85,26 +85,40 @@ proc buffer_orient { face read_side read_low } {
 }
 
 # ----------------------------------------------------------------------------
-# Placement in a row across the middle
+# Placement
 # ----------------------------------------------------------------------------
 
 # Each direction's pair faces one pin channel: [pins east | channel | pins west].
-# The AB pair is flush with the west core edge and the BA pair with the east,
-# so no row beside a macro is too short for a tap.
+# In a row across the middle (the strip), the AB pair is flush with the west
+# core edge and the BA pair with the east, so no row beside a macro is too
+# short for a tap. Stacked (the vertical derivative), each pair spans the
+# core's width, the AB pair flush with the south core edge and the BA pair
+# BUFFER_BAND_GAP above it, and every read port faces north, toward the pin
+# clusters.
 set channel [expr { int($::env(BUFFER_PIN_CHANNEL) * $dbu) }]
-set y [expr { ($core_y0 + $core_y1 - $height) / 2 }]
+set pair_width [expr { 2 * $width + $channel }]
+if { $::env(BUFFER_ARRANGEMENT) == "row" } {
+  set y [expr { ($core_y0 + $core_y1 - $height) / 2 }]
+  set spots [list clk_a [list $core_x0 $y south] clk_b [list [expr { $core_x1 - $pair_width }] $y north]]
+} elseif { $::env(BUFFER_ARRANGEMENT) == "stacked" } {
+  if { $pair_width != $core_x1 - $core_x0 } {
+    utl::error FLW 1014 "stacked pairs are [expr { $pair_width / double($dbu) }] um wide, the core [expr { ($core_x1 - $core_x0) / double($dbu) }] um"
+  }
+  set gap [expr { int($::env(BUFFER_BAND_GAP) * $dbu) }]
+  set spots [list clk_a [list $core_x0 $core_y0 north] clk_b [list $core_x0 [expr { $core_y0 + $height + $gap }] north]]
+} else {
+  utl::error FLW 1015 "unknown buffer arrangement '$::env(BUFFER_ARRANGEMENT)'"
+}
 
 # Put the view's pins on M4 tracks
 set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 set track_y [lindex [$track_grid getGridY] 0]
 set track_pitch [expr { [lindex [$track_grid getGridY] 1] - $track_y }]
 
-set pair_width [expr { 2 * $width + $channel }]
-set starts [list clk_a $core_x0 clk_b [expr { $core_x1 - $pair_width }]]
 set channels {}
 foreach clock { clk_a clk_b } {
-  set read_side [expr { $clock == "clk_a" ? "south" : "north" }]
-  set x [dict get $starts $clock]
+  lassign [dict get $spots $clock] x0 y read_side
+  set x $x0
   lassign [dict get $buffers $clock] first second
   foreach inst [list $first $second] face { east west } {
     set orient [buffer_orient $face $read_side $read_low]
@@ -118,8 +132,7 @@ foreach clock { clk_a clk_b } {
     utl::info FLW 1013 "[$inst getName]: $orient at [expr { $x / double($dbu) }] [expr { ($y + $shift) / double($dbu) }], pins $face"
     set x [expr { $x + $width + $channel }]
   }
-  lappend channels [list [expr { [dict get $starts $clock] + $width }] $y \
-                         [expr { [dict get $starts $clock] + $width + $channel }] [expr { $y + $height }]]
+  lappend channels [list [expr { $x0 + $width }] $y [expr { $x0 + $width + $channel }] [expr { $y + $height }]]
 }
 
 # ----------------------------------------------------------------------------

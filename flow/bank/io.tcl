@@ -8,15 +8,7 @@ set die [$block getDieArea]
 set die_width [expr { [$die dx] / double($dbu) }]
 set die_height [expr { [$die dy] / double($dbu) }]
 
-proc ports_matching { block pattern } {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    if { [string match $pattern [$bterm getName]] && [$bterm getSigType] == "SIGNAL" } {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
-}
+source $::env(GULCH_FLOW_DIR)/pins.tcl
 
 # ----------------------------------------------------------------------------
 # Clock domains: clk_a north, clk_b south
@@ -31,17 +23,7 @@ set cluster_x1 [expr { $die_width - 1.0 }]
 foreach {side prefix clock} { top a_ clk_a bottom b_ clk_b } {
   set names [concat $clock [ports_matching $block "${prefix}*"]]
   set_io_pin_constraint -region $side:$cluster_x0-$cluster_x1 -pin_names $names
-
-  # Keep each bus together and in bit order
-  set buses [dict create]
-  foreach name $names {
-    if { [regexp {^(.*)\[[0-9]+\]$} $name -> bus] } {
-      dict lappend buses $bus $name
-    }
-  }
-  dict for {bus bits} $buses {
-    set_io_pin_constraint -group -order -pin_names $bits
-  }
+  group_buses $names
 }
 
 # ----------------------------------------------------------------------------

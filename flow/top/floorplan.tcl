@@ -17,28 +17,7 @@ if { [info exists ::env(PNR_SETUP_TCL)] } {
   source $::env(PNR_SETUP_TCL)
 }
 
-# Shift an instance so a pin lands on the given layer's tracks
-proc snap_to_tracks { block inst pin_name layer_name axis } {
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-  set origins [expr { $axis == "x" ? [$grid getGridX] : [$grid getGridY] }]
-  set first [lindex $origins 0]
-  set pitch [expr { [lindex $origins 1] - $first }]
-  set box [[$inst findITerm $pin_name] getBBox]
-  set center [expr { $axis == "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2 }]
-  set shift [expr { ($first - $center) % $pitch }]
-  lassign [$inst getLocation] x y
-  if { $axis == "x" } {
-    $inst setLocation [expr { $x + $shift }] $y
-  } else {
-    $inst setLocation $x [expr { $y + $shift }]
-  }
-}
-
-proc track_pitch { block layer_name axis } {
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-  set origins [expr { $axis == "x" ? [$grid getGridX] : [$grid getGridY] }]
-  return [expr { [lindex $origins 1] - [lindex $origins 0] }]
-}
+source $::env(GULCH_FLOW_DIR)/tracks.tcl
 
 # ----------------------------------------------------------------------------
 # Banks in one row
@@ -47,16 +26,7 @@ proc track_pitch { block layer_name axis } {
 # Banks 0 and 1 west of the center, 2 and 3 east of it and mirrored (MY), so
 # every bank's pin clusters face the center. Plain channels separate 0-1 and
 # 2-3.
-set banks {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "crossing_bank" } {
-    lappend banks [list [$inst getName] $inst]
-  }
-}
-if { [llength $banks] != 4 } {
-  utl::error FLW 1170 "expected four crossing banks, found [llength $banks]"
-}
-set banks [lsort -dictionary -index 0 $banks]
+set banks [crossing_banks $block]
 
 set bank_master [[lindex $banks 0 1] getMaster]
 set bank_width [$bank_master getWidth]

@@ -1,0 +1,25 @@
+# ============================================================================
+# top.mk  Top outline of the vertical derivative
+# ============================================================================
+
+# Strip of 1:8 (width to height), west long edge toward core A
+#   width      bank die 66.96 + west and east corridors of 22.14 = 111.24
+#   height     8 x 111.24 = 889.92 (3292 rows of 0.27 in the core)
+#   banks      pitch 140.40 (13 x 10.8), so the plain channels are 8.64 um
+#              and the M6 supply rows and M4 pins of banks 0 and 1 keep one
+#              phase; banks 2 and 3 (MX) are moved onto bank 0's row phase
+#   center     about 338 um high between banks 1 and 2, holds the two tables
+#              (166.6 long, unturned) and the logic
+TOP_DIE_WIDTH               = 111.24
+TOP_DIE_HEIGHT              = 889.92
+export BANK_CHANNEL         = 8.64
+export POST_FLOORPLAN_TCL   = $(GULCH_FLOW_DIR)/vertical/top_floorplan.tcl
+export PINS_A_EDGE          = left
+export PINS_B_EDGE          = right
+export PINS_OTHER_EDGE      = bottom
+
+# Rows stop 6 um above and below every macro, so the channels between banks
+# hold no row, tap or endcap; the corridors beside the banks keep rows from
+# 2 um off them.
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 6
