@@ -15,10 +15,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The timer reads an extraction only through a parasitics file. Without the
 # round trip the repair and both reports used estimated wires, which read the
 # top's routed hold as -8.0 ps where the extracted wires give +7.6 ps.
-# The router's extraction reads every via as a short, which a long net with
-# repeaters pays for at each stage. With ECO_OPEN_EXTRACTION set, the ECO
-# times on OpenROAD's extraction of its DEF instead, as sign-off extracts
-# (see extract_open.tcl).
+# The router's own extraction reads more wire capacitance than sign-off's
+# (run r22). With ECO_OPEN_EXTRACTION set, the ECO times on OpenROAD's
+# extraction of its DEF instead, as sign-off extracts (see extract_open.tcl).
 proc extract_routed { } {
   set spef $::env(RESULTS_DIR)/5_4_eco.spef
   if { [info exists ::env(ECO_OPEN_EXTRACTION)] && $::env(ECO_OPEN_EXTRACTION) } {

@@ -1,14 +1,13 @@
 # ============================================================================
 # extract_open.tcl  Extraction of a routed DEF in OpenROAD
 # ============================================================================
-# The router's own extraction takes wire resistance from the extraction rules
-# and can take the cuts' only from the technology LEF, which gives them none,
-# so it reads every via as a short. A net with repeaters climbs to M4 or M6
-# and back at each of them, and a write-bus bit of eight stages read 19 ps
-# faster there than in sign-off's extraction. This session extracts the
-# ECO's DEF, and each level's final DEF for its views and hand-off, as
-# sign-off does: OpenROAD with the same rules, and each cut layer at the
-# platform's via resistance (setRC.tcl, in kOhm).
+# This session extracts the ECO's DEF, and each level's final DEF for its
+# views and hand-off, as sign-off does: OpenROAD with the same rules, and each
+# cut layer at the platform's via resistance (setRC.tcl, in kOhm). OpenROAD
+# takes no cut resistance from the technology LEF, so without these values it
+# reads every via as a short. The router's own extraction of the same
+# database does count the cuts, but reads about 9% more wire capacitance, and
+# it put the top's egress class 10.4 ps below this extraction (run r22).
 #
 # Inputs (environment): EXTRACT_LEFS, EXTRACT_DEF, EXTRACT_SPEF, RCX_RULES,
 # PLATFORM_DIR.

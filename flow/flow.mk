@@ -163,9 +163,8 @@ flow-bank-route: $(FLOW_BUILD)/bank/route.def
 flow-bank-final: $(FLOW_BUILD)/bank/final.gds
 
 # Parasitics of the final layout for the views and the hand-off
-# The router's extraction reads every via as a short, so the final DEF is
-# extracted in OpenROAD with the platform's via resistance, as the ECO and
-# sign-off extract (see extract_open.tcl).
+# The final DEF is extracted in OpenROAD with the platform's via resistance,
+# as the ECO and sign-off extract (see extract_open.tcl).
 # $(1) level folder
 define final_spef
 $(FLOW_BUILD)/$(1)/final.spef: $(call content,$(FLOW_BUILD)/$(1)/final.def flow/extract_open.tcl)
@@ -294,9 +293,11 @@ flow-top-report: $(FLOW_BUILD)/top/placed.def
 		--out $(FLOW_BUILD)/top/placed.png
 
 # Worst setup slack by path class: after placement, after the tree and its
-# repair (both on placement's estimate) and after routing. A SPEF on
-# make's command line (BANK_CLASS_SPEF, TOP_CLASS_SPEF) replaces the routed
-# stage's own parasitics.
+# repair (both on placement's estimate) and after routing. The routed stage
+# reads the router's own extraction of the final database, which reads more
+# wire capacitance than sign-off's (run r22). A SPEF on make's command line
+# (BANK_CLASS_SPEF, TOP_CLASS_SPEF) replaces it. The top's final.spef matched
+# sign-off's parasitics line for line in run r22.
 .PHONY: path-classes
 path-classes: $(foreach level,bank top,$(foreach stage,placed repaired routed,$(FLOW_BUILD)/$(level)/classes_$(stage).txt))
 

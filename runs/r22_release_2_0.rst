@@ -99,6 +99,8 @@ Worst setup slack in ps on the routed databases at the slow corner, from
 ``make path-classes`` on the router's own extraction. The 909 ps column is
 release 1.3's commit rebuilt at 4 layout threads (run r21). These figures
 guide the layout; sign-off's slack on its own extraction is the signed one.
+Section 3.1 compares the two extractions and gives the top's classes on
+sign-off's.
 
 ==========================  ======================  ==============  ==============
 Class                       Level                    1.3 at 909 ps   2.0 at 833 ps
@@ -208,9 +210,138 @@ runs/signoff.csv holds the figures that the whole runs wrote with
 
 The router's own extraction reads several top classes within a few ps of
 zero (egress has one end just under it) where the ECO, on OpenROAD's
-extraction with via resistance, read +10.3 ps and sign-off +10.2 ps: the
-router's extraction reads vias as shorts and is not the signed figure.
+extraction with via resistance, read +10.3 ps and sign-off +10.2 ps. Both
+extractions come from the same final database and count the vias at the
+platform's resistance. The router's reads about 9% more wire capacitance over
+the top's nets and 16% more on the worst egress path, whose cells are slower
+for it (section 3.1). Sign-off's extraction gives the signed figure.
 
 The global route of the top leaves 45 gcell edges one track over the
 adjusted capacity (42 in release 1.3); detailed routing is clean and the
 routing check passes (runs/gulch_idb_congestion.png).
+
+3.1 The router's extraction against sign-off's
+-----------------------------------------------
+
+The worst egress end of the routed class table,
+``u_side_a.u_egress.u_output.entry[127]$_DFFE_PP_/D``, reads -0.04 ps on the
+router's extraction and +10.31 ps on sign-off's. The comparison used the
+release build's files as they stand, and the following SPEFs.
+
+=======================  =======================================================================
+SPEF                     Origin
+=======================  =======================================================================
+router's (6_final.spef)  the router's extraction in the flow's final report, of the final
+                         database that the same session wrote; the routed class table reads it
+OpenROAD's (final.spef)  ``flow/extract_open.tcl`` on the final DEF, with the platform's via
+                         resistance
+sign-off's (SS.spef)     sign-off's extraction of the same layout; its SS, TT and FF files equal
+                         final.spef line for line but for the date
+=======================  =======================================================================
+
+The router's SPEF belongs to the final database. It has the same 48,094 nets
+as OpenROAD's, with the same pins on each. Every instance that it names is in
+the final DEF with the same master, and the DEF's cells that it leaves out
+are fill, decap and tap cells and three tie cells without wires. The router's
+extraction of the final database, run again, wrote it again byte for byte.
+The class table's session gave no warning of missing parasitics, and the
+timer finds the same three tie cells as unannotated drivers on every SPEF.
+
+Vias are not the cause. Every database of the top, from synthesis on, holds
+the platform's cut resistance (17.2, 11.8 and 8.2 ohm a cut), which
+setRC.tcl writes in each session of the flow. The router's extraction uses
+it, and with the cuts set to zero it reads 32% less resistance over the top.
+The difference lies in the capacitance, as the path's data nets show (R in
+ohm, C in fF with the coupling included).
+
+========  =========  ===========  =========  ===========  ================  ==================
+Net       R, router  R, OpenROAD  C, router  C, OpenROAD  Coupling, router  Coupling, OpenROAD
+========  =========  ===========  =========  ===========  ================  ==================
+_04625_   485.7      491.9        2.275      2.026        0.176             0.820
+_24558_   129.1      131.2        0.174      0.130        0.000             0.013
+_24559_   99.7       102.4        0.126      0.107        0.000             0.068
+_24560_   214.4      219.9        0.450      0.382        0.000             0.222
+_24581_   307.7      314.7        0.689      0.596        0.000             0.260
+_24634_   249.6      255.1        0.477      0.417        0.000             0.109
+_24683_   160.7      164.9        0.207      0.177        0.000             0.033
+_24699_   185.0      189.9        0.273      0.238        0.000             0.102
+_24711_   139.4      141.5        0.228      0.196        0.000             0.093
+_24734_   194.9      199.1        0.335      0.290        0.000             0.103
+_24746_   93.5       95.6         0.072      0.058        0.000             0.028
+_24758_   307.7      313.3        0.785      0.695        0.213             0.350
+_24794_   368.5      376.1        0.834      0.733        0.000             0.300
+_24804_   206.4      209.9        0.589      0.534        0.000             0.249
+net82917  89.9       92.0         0.186      0.137        0.000             0.054
+_24826_   107.2      109.3        0.215      0.190        0.000             0.067
+_24827_   356.1      361.2        1.061      0.928        0.000             0.302
+_24829_   156.0      159.5        0.549      0.348        0.000             0.183
+========  =========  ===========  =========  ===========  ================  ==================
+
+Sign-off's figures equal OpenROAD's on every net. The sums by group follow
+(R in ohm unless marked, C in fF).
+
+===============  ==========  =======================  ===========  =========================  =========  ===========
+Nets             R, router   R, router, cuts at zero  R, OpenROAD  R, OpenROAD, cuts at zero  C, router  C, OpenROAD
+===============  ==========  =======================  ===========  =========================  =========  ===========
+18 data nets     3,851       1,497                    3,928        1,663                      9.52       8.18
+20 clock nets    21,572      15,482                   21,822       15,967                     168.14     168.55
+all 48,094 nets  29.54 Mohm  20.19 Mohm               29.91 Mohm   20.91 Mohm                 191,883    175,771
+===============  ==========  =======================  ===========  =========================  =========  ===========
+
+The router's extraction keeps less of the capacitance as coupling (0.39 fF
+against 3.36 fF on the data nets) but more in all. What in its extraction
+gives the extra capacitance was not found.
+
+The path was timed in a session of the router on the final database and in
+an OpenROAD session on the final DEF, each with the flow's corner setup as
+``make path-classes`` has it, reading each SPEF in turn. Reading the
+router's SPEF again at the end gave its first figure, so each reading
+replaced the one before. Slack in ps follows.
+
+===================================  ==============  ========
+SPEF                                 Router's timer  OpenROAD
+===================================  ==============  ========
+router's extraction                  -0.04           +0.05
+router's extraction, cuts at zero    +2.30           +2.33
+OpenROAD's extraction (final.spef)   +10.31          +10.41
+OpenROAD's extraction, cuts at zero  +12.55          +12.62
+sign-off's SS parasitics             +10.31          +10.41
+===================================  ==============  ========
+
+Reading the vias as shorts would give the path about 2.3 ps more slack in
+either extraction, not less. On the router's extraction the data path, from
+the launching clock pin to D, takes 740.20 ps against 730.30 ps. The earlier
+clocks gain 0.55 ps net, and the setup time and the clock reconvergence lose
+1.00 ps, so the path has 10.35 ps less slack.
+
+``flow/path_classes.tcl`` itself, run on the same database with each SPEF,
+gives the router's table of section 2.4 again and the following figures on
+OpenROAD's extraction (ps).
+
+======================  ===================  =====================
+Class                   Router's extraction  OpenROAD's extraction
+======================  ===================  =====================
+write bus to the banks  6.7                  10.5
+controls to the banks   14.1                 12.6
+bank outputs            24.8                 24.5
+path-table read         285.2                310.3
+input ports             7.3                  12.0
+output ports            132.1                146.1
+ingress                 2.2                  13.9
+credit aggregate        2.8                  11.6
+credit return           5.3                  16.2
+egress                  -0.0                 10.3
+register access         70.6                 62.0
+reset control           61.3                 71.1
+path table              51.2                 63.7
+time offset             4.6                  13.2
+register ring           415.7                420.0
+other                   42.9                 54.9
+======================  ===================  =====================
+
+The routed class table still reads the router's extraction by default.
+``make path-classes`` runs the same script with TOP_CLASS_SPEF set to the
+top's final.spef, but the make target itself was not run here, and the
+bank's classes were not compared. Run r20 saw the
+opposite sign on a write-bus bit, which read 19 ps better on the router's
+extraction than at sign-off; that case was not looked at again here.

@@ -166,8 +166,8 @@ export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
 export ECO_HOLD_MARGIN      = 6
 
 # The ECO times on OpenROAD's extraction of its DEF, with the platform's via
-# resistance, as the top's does. The router's own extraction reads every via
-# as a short (see extract_open.tcl).
+# resistance, as the top's does and as sign-off extracts (see
+# extract_open.tcl).
 export ECO_OPEN_EXTRACTION  = 1
 export OPEN_EXTRACTION_EXE ?= openroad
 

@@ -176,10 +176,12 @@ export GDS_ALLOW_EMPTY      = fakeram.*|sram_2clk_128x64
 # ECO on the routed database: hold aim in ps
 export ECO_HOLD_MARGIN      = 5
 
-# The ECO times on OpenROAD's extraction of its DEF, which gives the vias
-# their resistance as sign-off's extraction does; the router's own reads them
-# as shorts, and a write-bus bit of eight repeater stages read 19 ps better
-# there than at sign-off (run r20; see extract_open.tcl).
+# The ECO times on OpenROAD's extraction of its DEF, with the platform's via
+# resistance, which is the extraction that sign-off runs (see
+# extract_open.tcl). The router's own extraction departs from it both ways. A
+# write-bus bit read 19 ps better there than at sign-off in run r20, and in
+# run r22 the egress class read 10.4 ps worse, on about 9% more wire
+# capacitance.
 export ECO_OPEN_EXTRACTION  = 1
 export OPEN_EXTRACTION_EXE ?= openroad
 

@@ -130,7 +130,10 @@ cell-bars`). The following table gives them beside release 1.3.
 Worst setup slack by path class on the routed databases at the slow corner,
 from `make path-classes` on the router's extraction (runs r21 and r22; the
 909 ps column is release 1.3's commit rebuilt at 4 layout threads). Sign-off's
-slack, on its own extraction, is the signed figure.
+slack, on its own extraction, is the signed figure. The router's extraction
+of the same final database counts the vias as sign-off's does, but reads
+about 9% more wire capacitance over the top, and most top classes read lower
+on it. Egress reads +10.3 ps on sign-off's extraction (run r22, section 3.1).
 
 | Level | Class | Release 1.3 design at 909 ps | Release 2.0 at 833 ps |
 | --- | --- | --- | --- |
@@ -151,7 +154,7 @@ slack, on its own extraction, is the signed figure.
 | gulch_idb | ingress | 36.5 ps | 2.2 ps |
 | gulch_idb | credit aggregate | 9.1 ps | 2.8 ps |
 | gulch_idb | credit return | 6.6 ps | 5.3 ps |
-| gulch_idb | egress | 0.5 ps | -0.0 ps (one end below zero on this extraction) |
+| gulch_idb | egress | 0.5 ps | -0.0 ps (one end below zero on this extraction, +10.3 ps on sign-off's) |
 | gulch_idb | register access | 107.4 ps | 70.6 ps |
 | gulch_idb | reset control | 130.3 ps | 61.3 ps |
 | gulch_idb | path table | 108.2 ps | 51.2 ps |
@@ -198,7 +201,9 @@ Known weaknesses:
   833 ps the reroute after it cost the write bus up to 80 ps; three repair
   rounds were needed to win it back (run r22). The top signs off at +10.2 ps
   setup, and several top classes lie within a few ps of zero on the router's
-  own extraction (the class table above), which is not sign-off's.
+  own extraction (the class table above). That extraction reads about 9% more
+  wire capacitance than sign-off's, for a reason not found, and the routed
+  class table still reads it by default (run r22, section 3.1).
 - The flush cover now runs with the clocks at the release ratio; it no longer
   searches every clock relation (tests/formal/README.rst).
 - The bank's hold aim on placement and global routes stays at 6 ps, lowered
