@@ -637,9 +637,10 @@ wires the recovery gives what lies beyond the 10 ps setup margin to higher
 thresholds and smaller sizes, mostly SLVT and LVT cells to RVT and the
 repeaters and logic off the critical paths to smaller drives. The rerouted nets
 are extracted again and paths under the margin are repaired back to it. The ECO
-times on OpenROAD's extraction with the platform's via resistance, since the
-router's own reads vias as shorts and read a write-bus bit 19 ps better than
-sign-off. The bank's setup slack, 11.4 ps, leaves nothing to recover, and a
+times on OpenROAD's extraction with the platform's via resistance, the
+extraction that sign-off makes, since the router's own departs from it in
+both directions: it read a write-bus bit 19 ps better than sign-off (run r20)
+and reads the top's wires with about 9% more capacitance (run r22). The bank's setup slack, 11.4 ps, leaves nothing to recover, and a
 trial recovery there was undone by the repair itself (no area saved).
 
 11 Figures from runs
