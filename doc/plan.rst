@@ -685,3 +685,121 @@ scan chains 8, 9 and 10                                 3,134, 3,135 and 179 flo
 AB and BA throughput                >= 120 Gb/s         128.00, 127.97 Gb/s             workload
 A-side burst throughput             >= 139.4 Gb/s       140.81 Gb/s                     workload
 ==================================  ==================  ==============================  ========
+
+12 Vertical derivative
+======================
+
+12.1 Outline
+------------
+
+A second application processor places domain A's router core west of the bridge
+and domain B's core east of it, so the derivative fills a vertical slot. Its
+function, RTL, bench, clocks, modes, corners and port budgets are those of release
+2.0, and its outline goals are the strip's: the top at most 99,200 um2 and the bank
+at most 8,850 um2. The derivative builds from the same scripts with
+``make VARIANT=vertical`` into build/vertical, and its own settings lie in
+flow/vertical. The following table compares the two outlines.
+
+==========================  ==============================  ==============================
+Item                        Strip (release 2.0)             Vertical derivative
+==========================  ==============================  ==============================
+top die                     889.92 x 111.24 um, 8:1         111.24 x 889.92 um, 1:8
+domain A pins               north edge, over the center     west edge, beside the center
+domain B pins               south edge, over the center     east edge, beside the center
+ring, scan, clk_cfg         west edge                       south edge
+bank die                    131.76 x 66.96 um               66.96 x 131.76 um
+bank core                   129.60 x 64.80 um, 53.1%        64.80 x 129.60 um, 53.1%
+banks                       one row, 2 and 3 mirrored MY    one column, 2 and 3 mirrored MX
+channels between banks      12.000 um                       8.64 um nominal
+corridors                   north and south, 22.14 um       west and east, 22.14 um
+corridor layers             M4 and M6                       M5 and M7
+==========================  ==============================  ==============================
+
+The bank keeps its cell area, so its core is the strip bank's core turned: 1,200
+sites of 0.054 um by 480 rows of 0.27 um. The top is as wide as a bank and two
+corridors, 66.96 + 2 x 22.14 = 111.24 um, and the 1:8 aspect makes it 889.92 um
+high.
+
+12.2 Bank
+---------
+
+A pair of buffer memories with its pin channel spans 16.72 + 20 + 16.72 = 53.44 um,
+which leaves rows of under 6 um beside it in a 64.80 um core, too short for taps.
+Each pair therefore spans the core, with a 31.36 um pin channel. The memories keep
+their pin edges east and west, since their pins are on M4, which runs east to west.
+The AB pair lies flush with the south core edge and the BA pair right above it,
+4.0 um higher so that the two keep-outs meet and no row lies between the pairs.
+The pairs end at 48.28 um and every read port faces north.
+
+The clk_a ports (clk_a and 359 signals) lie on the west edge and the clk_b ports on
+the east edge, each in a cluster from 66.88 um to the north end of its edge, 18.6 um
+clear of the memories. A cluster gives 0.177 um to a pin, 3.7 tracks of M4, against
+0.18 um on the strip bank's edges. The six scan ports lie on the south edge over the
+pin channel, chain 0 on its west half and chain 1 on its east half. A first layout
+(run r23) put 21.6 um of rows between the pairs and started the clusters at the
+pairs' north edge. The read side's output logic then sat between the pairs, its
+port wires ran north in the 1.08 um margin beside the BA memories, nine M5 edges
+ended one track over, and the outputs lost up to 15 ps.
+
+12.3 Top
+--------
+
+Banks 0 and 1 lie south of the center and banks 2 and 3 north of it, mirrored
+north to south (MX) so that every bank's clusters face the center. The bank pitch
+is 13 x 10.8 = 140.40 um, which leaves 8.64 um channels with no rows. A pitch of
+10.8 um keeps both the bank's M6 supply rows (pitch 5.4 um) and its M4 pins (pitch
+0.048 um) on the same phase as bank 0's, and the next pitch, 145.80 um, would make
+the channels 14.04 um. Mirroring moves a bank's supply rows to another phase. The
+floorplan moves banks 2 and 3 south by the difference and then puts their pins on
+the M4 tracks, which leaves their supply rows within 24 nm of the M8 straps over
+them. The straps are 1.6 um wide, so each row stays under its strap. Bank 3 stands
+4.4 um below the core's north edge after the move.
+
+The center, about 339 um high between banks 1 and 2, holds the AB table by the west
+core edge with its pins facing east (MY) and the BA table by the east edge with its
+pins facing west (R0). Unlike the strip, the tables stand in the kit's own
+orientation, so their M4 pins are reached along M4. The domain A pins (380 with clk_a
+and rst_a_n) lie on the west edge beside the center, 0.88 um to a pin, and the domain
+B pins on the east edge. The ring, scan, clk_cfg and rst_cfg_n pins (96) lie on the
+109 um of the south edge, 1.1 um to a pin. The clock trees start from their pins as
+on the strip: clk_a on the west edge and clk_b on the east edge at the center, and
+clk_cfg at the south end, where the ring node's cells are pulled by their pins.
+
+12.4 Corridors and repeaters
+----------------------------
+
+The corridors carry the buses on the vertical layers M5 and M7. M5 has the same
+pitch as M4, and M7 the same as M6. The M5 straps (two 0.12 um straps every 5.4 um)
+take about 6% of the M5 tracks and the M7 straps (two 0.544 um straps every 10.8 um)
+about 11% of M7, where the strip's M6 straps took 14% of M6.
+
+=====  ========  ======  ============  ======
+Layer  Pitch     Tracks  After straps  At 70%
+=====  ========  ======  ============  ======
+M5     0.048 um  461     433           303
+M7     0.064 um  346     308           216
+both             807     741           519
+=====  ========  ======  ============  ======
+
+The 531 bus signals and about 10 scan signals at the center's south mouth take 73%
+of the 741 tracks, 2% more than on the strip. M2, which carried a third of the
+strip's mouth traffic, runs across the corridors here, so the router can use M3
+(0.036 um) beside M5 and M7. Global routing keeps the strip's adjustments: 25% on M2
+and M3 and 15% on M4 to M7.
+
+The longest bus runs from the ingress at the center to the far end of bank 0's and
+bank 3's clusters, about 340 um, as on the strip. The repeaters stay BUFx4 or
+larger at most 150 um apart, so the longest bus takes three stages, and the margins
+of section 6.4 stand: a stage of 150 um on M5 and M7 has the delay and edge of one
+on M4 and M6.
+
+12.5 Grid
+---------
+
+The bank keeps its grid, with M6 supply pins every 5.4 um. The top keeps its straps
+by layer, so M7 and M9 now run along the strip and M6 and M8 across it. M8 lies
+over the banks' M6 supply rows, as on the strip. The M9 mesh keeps its 50 um pitch,
+so two bundles of each rail fit across the 111.24 um width, and the bump pads stand
+every 50 um along the strip. That gives 36 pads a rail, as on the strip (two rows of
+18 there). The drop to the banks at the ends runs along M9 rather than across it.
+The split of 2.5% for the top and 0.5% for the bank stays.
