@@ -284,13 +284,23 @@ flow-top-floorplan: $(FLOW_BUILD)/top/2_floorplan.def
 flow-top-global: $(FLOW_BUILD)/top/3_3_place_gp.def
 flow-top-place: $(FLOW_BUILD)/top/placed.def
 
+# Picture arguments by outline
+# The tall derivative has its zoom beside the die, as tall as the die, and
+# --width spans both, which keeps the picture near 400 x 1100 pixels.
+ifeq ($(VARIANT),vertical)
+TOP_PICTURE_ARGS = --width 400 --bins 320 --zoom 0,138,111.24,612
+CONGESTION_ARGS  = --mouth u_bank1 --width 640 --zoom 0,138,111.24,612
+else
+TOP_PICTURE_ARGS = --width 1600 --bins 320 --zoom 240,0,460,111.24
+CONGESTION_ARGS  = --mouth u_bank1 --zoom 90,0,470,111.24
+endif
+
 flow-top-report: $(FLOW_BUILD)/top/placed.def
 	$(call flow_make,top) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl \
 		REPORT_FILE=$(FLOW_BUILD)/top/placed_timing.rpt > $(FLOW_BUILD)/top/placed_timing.log
 	$(PYTHON_EXE) scripts/layout_png.py --def $(FLOW_BUILD)/top/placed.def \
 		--lef $(FLOW_BUILD)/bank/crossing_bank.lef \
-		--lef $(TABLE_LEF_TOP) --width 1600 --bins 320 --zoom 240,0,460,111.24 \
-		--out $(FLOW_BUILD)/top/placed.png
+		--lef $(TABLE_LEF_TOP) $(TOP_PICTURE_ARGS) --out $(FLOW_BUILD)/top/placed.png
 
 # Worst setup slack by path class: after placement, after the tree and its
 # repair (both on placement's estimate) and after routing. The routed stage
@@ -379,7 +389,7 @@ routed-pictures: $(FLOW_BUILD)/bank/final.def $(FLOW_BUILD)/top/final.def
 		--lef $(BUILD)/lib/sram_2clk_128x64.lef --out $(FLOW_BUILD)/bank/final.png
 	$(PYTHON_EXE) scripts/layout_png.py --def $(FLOW_BUILD)/top/final.def \
 		--lef $(FLOW_BUILD)/bank/crossing_bank.lef --lef $(TABLE_LEF_TOP) \
-		--width 1600 --bins 320 --zoom 240,0,460,111.24 --out $(FLOW_BUILD)/top/final.png
+		$(TOP_PICTURE_ARGS) --out $(FLOW_BUILD)/top/final.png
 	$(MAKE) --no-print-directory top-congestion
 
 # ----------------------------------------------------------------------------
@@ -405,5 +415,4 @@ $(FLOW_BUILD)/top/congestion.png $(FLOW_BUILD)/top/congestion.txt &: $(call cont
 		--final $(FLOW_BUILD)/top/gcell_final.txt \
 		--stage-report $(FLOW_BUILD)/top/work/reports/asap7/gulch_idb/base/congestion.rpt \
 		--def $(FLOW_BUILD)/top/grt.def --lef $(FLOW_BUILD)/bank/crossing_bank.lef --lef $(TABLE_LEF_TOP) \
-		--mouth u_bank1 --zoom 90,0,470,111.24 \
-		--out $(FLOW_BUILD)/top/congestion.png --list $(FLOW_BUILD)/top/congestion.txt
+		$(CONGESTION_ARGS) --out $(FLOW_BUILD)/top/congestion.png --list $(FLOW_BUILD)/top/congestion.txt

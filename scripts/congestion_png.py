@@ -72,8 +72,11 @@ def report_total(path):
     return sum(int(value) for value in re.findall(r"congestion:(\d+)", open(path).read()))
 
 
-def guide_crossings(path, cut_x, spans, layers):
-    """Nets whose guides cross the line x = cut_x within each y span, by layer."""
+def guide_crossings(path, cut, spans, layers, tall):
+    """Nets whose guides cross the cut within each span, by layer.
+
+    The cut is the line x = cut with spans in y, or on a tall die y = cut with spans in x.
+    """
     if not os.path.exists(path):
         sys.exit(f"congestion_png: missing {path}")
     crossings = {span: {layer: set() for layer in layers} for span in spans}
@@ -85,7 +88,9 @@ def guide_crossings(path, cut_x, spans, layers):
                 net = words[0]
             elif len(words) == 5 and words[4] in layers:
                 x0, y0, x1, y1 = (int(value) / 1000 for value in words[:4])
-                if not x0 < cut_x < x1:
+                if tall:
+                    x0, y0, x1, y1 = y0, x0, y1, x1
+                if not x0 < cut < x1:
                     continue
                 for span in spans:
                     if span[0] <= (y0 + y1) / 2 < span[1]:
@@ -107,8 +112,8 @@ def share(layers):
     return np.maximum(*shares)
 
 
-def overflows(layers, grid_x, grid_y):
-    """Every gcell whose usage on a layer is above its capacity."""
+def overflows(layers, grid_x, grid_y, tall=False):
+    """Every gcell whose usage on a layer is above its capacity, along the die's long axis."""
     rows = []
     step_x = grid_x[1] - grid_x[0]
     step_y = grid_y[1] - grid_y[0]
@@ -119,6 +124,8 @@ def overflows(layers, grid_x, grid_y):
                          "box": (grid_x[column], grid_y[row], grid_x[column] + step_x, grid_y[row] + step_y),
                          "usage": int(data["u"][row, column]), "capacity": int(data["c"][row, column]),
                          "over": int(over[row, column])})
+    if tall:
+        return sorted(rows, key=lambda edge: (edge["box"][1], edge["box"][0], edge["layer"]))
     return sorted(rows, key=lambda edge: (edge["box"][0], edge["box"][1], edge["layer"]))
 
 
@@ -172,8 +179,10 @@ def main():
                         help="the global route stage's own congestion report of its first route")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="macro or block LEF")
-    parser.add_argument("--mouth", required=True, help="instance whose east edge is the cut across the corridors")
-    parser.add_argument("--zoom", help="x0,y0,x1,y1 in um, drawn enlarged under the first route")
+    parser.add_argument("--mouth", required=True,
+                        help="instance whose east edge, or north edge on a tall die, is the cut across the corridors")
+    parser.add_argument("--zoom", help="x0,y0,x1,y1 in um, drawn enlarged under the first route, "
+                        "or beside it on a tall die")
     parser.add_argument("--out", required=True)
     parser.add_argument("--list", required=True, help="text list of the overflowing gcells")
     parser.add_argument("--width", type=int, default=1600)
@@ -189,13 +198,14 @@ def main():
     if not mouth:
         sys.exit(f"congestion_png: no macro {args.mouth}")
     mouth = mouth[0]
+    tall = die[3] - die[1] > die[2] - die[0]
 
     routes = {}
     for key, path in (("first", args.first), ("final", args.final)):
         name, design, grid_x, grid_y, layers = read_usage(path)
         if name != key:
             sys.exit(f"congestion_png: {path} holds the {name} route, not the {key} route")
-        routes[key] = (grid_x, grid_y, layers, share(layers), overflows(layers, grid_x, grid_y))
+        routes[key] = (grid_x, grid_y, layers, share(layers), overflows(layers, grid_x, grid_y, tall))
 
     # The map must be of the stage's own first route
     stage_total = report_total(args.stage_report)
@@ -205,10 +215,19 @@ def main():
                  f"the stage's report {stage_total}")
 
     # Cut across the corridors at the gcell line nearest to the mouth's edge
+    # The strip's corridors run north and south of the banks and its wires
+    # cross the cut on horizontal layers. A tall die turns both.
     grid_x, grid_y = routes["first"][0], routes["first"][1]
-    cut_index = int(np.argmin(np.abs(grid_x - mouth[2])))
-    cut_x = grid_x[cut_index]
-    spans = {"north": (mouth[3], die[3]), "south": (die[1], mouth[1])}
+    if tall:
+        cut_index = int(np.argmin(np.abs(grid_y - mouth[3])))
+        cut = grid_y[cut_index]
+        spans = {"west": (die[0], mouth[0]), "east": (mouth[2], die[2])}
+        cut_axis, span_axis, mouth_edge, before, cut_name = "y", "x", ("north", mouth[3]), "south", "south mouth cut"
+    else:
+        cut_index = int(np.argmin(np.abs(grid_x - mouth[2])))
+        cut = grid_x[cut_index]
+        spans = {"north": (mouth[3], die[3]), "south": (die[1], mouth[1])}
+        cut_axis, span_axis, mouth_edge, before, cut_name = "x", "y", ("east", mouth[2]), "west", "west mouth cut"
 
     # Text list
     lines = [f"Global route congestion of {design}",
@@ -231,22 +250,21 @@ def main():
             lines.append(f"  {name:<4} {by_layer[name][0]:>3} edges {by_layer[name][1]:>3} tracks")
 
         guides = os.path.splitext(args.first if key == "first" else args.final)[0] + ".guide"
-        horizontal = [name for name, data in layers.items() if data["horizontal"]]
-        crossings = guide_crossings(guides, cut_x, list(spans.values()), horizontal)
-        column = cut_index - 1
-        lines.append(f"  cut at x {cut_x:.2f} um ({args.mouth} east edge {mouth[2]:.2f} um), "
-                     "nets crossing by guide, usage/capacity of the gcells west of the cut")
+        crossing = [name for name, data in layers.items() if data["horizontal"] != tall]
+        crossings = guide_crossings(guides, cut, list(spans.values()), crossing, tall)
+        lines.append(f"  cut at {cut_axis} {cut:.2f} um ({args.mouth} {mouth_edge[0]} edge {mouth_edge[1]:.2f} um), "
+                     f"nets crossing by guide, usage/capacity of the gcells {before} of the cut")
         for side, span in spans.items():
-            rows = (grid_y_route + (grid_y_route[1] - grid_y_route[0]) / 2 > span[0]) & \
-                   (grid_y_route < span[1])
+            grid = grid_x_route if tall else grid_y_route
+            inside = (grid + (grid[1] - grid[0]) / 2 > span[0]) & (grid < span[1])
             parts = []
-            for name in horizontal:
-                usage = int(layers[name]["u"][rows, column].sum())
-                capacity = int(layers[name]["c"][rows, column].sum())
+            for name in crossing:
+                usage = layers[name]["u"][cut_index - 1, inside] if tall else layers[name]["u"][inside, cut_index - 1]
+                capacity = layers[name]["c"][cut_index - 1, inside] if tall else layers[name]["c"][inside, cut_index - 1]
                 nets = len(crossings[span][name])
-                parts.append(f"{name} {nets} nets {usage}/{capacity}")
+                parts.append(f"{name} {nets} nets {int(usage.sum())}/{int(capacity.sum())}")
             every = set().union(*crossings[span].values())
-            lines.append(f"    {side} corridor y {span[0]:.2f} to {span[1]:.2f}: "
+            lines.append(f"    {side} corridor {span_axis} {span[0]:.2f} to {span[1]:.2f}: "
                          f"{len(every)} nets; " + ", ".join(parts))
         lines.append("")
 
@@ -273,8 +291,24 @@ def main():
     picture.layer("cut", CUT_COLOR, frame=CUT_COLOR)
     picture.layer("zoom", ZOOM_COLOR, pattern=HOLLOW, frame=ZOOM_COLOR, line=2)
 
+    # A tall die has its panels side by side, each as tall as the die, and
+    # --width spans them all.
     width = die[2] - die[0]
-    pixel = width / args.width
+    height = die[3] - die[1]
+    zoom = [float(value) for value in args.zoom.split(",")] if args.zoom else None
+    if tall:
+        panels = [("first", die, ["first route"])]
+        if zoom:
+            panels.append(("first", zoom, [f"first route, y {zoom[1]:g} to {zoom[3]:g} um"]))
+        panels.append(("final", die, ["repaired route"]))
+        widths = [(box[2] - box[0]) * height / (box[3] - box[1]) for _, box, _ in panels]
+        pixel = sum(widths) / (args.width - 16 * 1.6 * (len(panels) - 1))
+    else:
+        panels = [("first", die, "first route")]
+        if zoom:
+            panels.append(("first", zoom, f"first route, x {zoom[0]:g} to {zoom[2]:g} um"))
+        panels.append(("final", die, "route after the repairs, as detailed routing takes it"))
+        pixel = width / args.width
     gap = pixel * 16
     cells = {}
     for key in routes:
@@ -285,34 +319,51 @@ def main():
             picture.box(cell, "macro_fill", box)
         picture.box(cell, "die", die)
         for span in spans.values():
-            picture.box(cell, "cut", (cut_x - pixel / 2, span[0], cut_x + pixel / 2, span[1]))
+            if tall:
+                picture.box(cell, "cut", (span[0], cut - pixel / 2, span[1], cut + pixel / 2))
+            else:
+                picture.box(cell, "cut", (cut - pixel / 2, span[0], cut + pixel / 2, span[1]))
         cells[key] = cell
 
-    top = die[3]
-    panels = [("first", die, "first route")]
-    if args.zoom:
-        zoom = [float(value) for value in args.zoom.split(",")]
-        panels.append(("first", zoom, f"first route, x {zoom[0]:g} to {zoom[2]:g} um"))
-    panels.append(("final", die, "route after the repairs, as detailed routing takes it"))
-    for key, box, title in panels:
-        edges = routes[key][4]
-        picture.text(picture.top, f"{title}: {len(edges)} edges over by "
-                     f"{sum(edge['over'] for edge in edges)} tracks", die[0], top + gap * 0.2)
-        placement = picture.panel(cells[key], box, width, top)
-        label_macros(picture, macros, box, placement, gap * 0.2)
-        magnification = placement[0]
-        picture.text(picture.top, "west mouth cut", cut_x * magnification + placement[1].x + gap * 0.2,
-                     top - (die[3] - spans["north"][1]) * magnification - gap * 0.9)
-        if box is not die:
-            picture.box(picture.top, "zoom", (die[0], top - (box[3] - box[1]) * magnification, die[2], top))
-        top -= (box[3] - box[1]) * magnification + gap * 1.6
+    if tall:
+        left = die[0]
+        for (key, box, title), panel_width in zip(panels, widths):
+            edges = routes[key][4]
+            title += [f"{len(edges)} edges over", f"by {sum(edge['over'] for edge in edges)} tracks"]
+            for index, line in enumerate(title):
+                picture.text(picture.top, line, left, die[3] + gap * (0.2 + 0.8 * (len(title) - 1 - index)))
+            placement = picture.panel(cells[key], box, panel_width, die[3], left)
+            label_macros(picture, macros, box, placement, gap * 0.2, pixel)
+            magnification, shift = placement
+            picture.text(picture.top, cut_name, left + gap * 0.2, cut * magnification + shift.y + gap * 0.2)
+            if box is not die:
+                picture.box(picture.top, "zoom", (left, die[1], left + panel_width, die[3]))
+                picture.box(picture.top, "zoom", box)
+            left += panel_width + gap * 1.6
+        bottom = die[1] - gap * 0.8
+        right = left - gap * 1.6
+    else:
+        top = die[3]
+        for key, box, title in panels:
+            edges = routes[key][4]
+            picture.text(picture.top, f"{title}: {len(edges)} edges over by "
+                         f"{sum(edge['over'] for edge in edges)} tracks", die[0], top + gap * 0.2)
+            placement = picture.panel(cells[key], box, width, top)
+            label_macros(picture, macros, box, placement, gap * 0.2)
+            magnification = placement[0]
+            picture.text(picture.top, cut_name, cut * magnification + placement[1].x + gap * 0.2,
+                         top - (die[3] - spans["north"][1]) * magnification - gap * 0.9)
+            if box is not die:
+                picture.box(picture.top, "zoom", (die[0], top - (box[3] - box[1]) * magnification, die[2], top))
+            top -= (box[3] - box[1]) * magnification + gap * 1.6
+        bottom = top + gap * 0.8
+        right = None
 
     entries = [(f"share{index}", label) for index, (_, _, label) in enumerate(SHARE_BINS)]
     entries += [(f"over_{name}", f"over on {name}") for name in over_layers]
-    legend(picture, entries, die[0], top + gap * 0.8, gap)
-    height, size_kb = picture.render(args.out, args.width, args.max_kb)
-    print(f"congestion_png: wrote {args.out} ({args.width} x {height}, {size_kb:.0f} KB) and {args.list}")
-
+    legend(picture, entries, die[0], bottom, gap, right)
+    image_height, size_kb = picture.render(args.out, args.width, args.max_kb)
+    print(f"congestion_png: wrote {args.out} ({args.width} x {image_height}, {size_kb:.0f} KB) and {args.list}")
 
 if __name__ == "__main__":
     main()

@@ -29,6 +29,10 @@ TEXT_COLOR = 0x000000
 SOLID = 0
 HOLLOW = 1
 
+# Text of the view's default font, in pixels
+CHARACTER_WIDTH = 8
+LINE_HEIGHT = 13
+
 # Fill, decap and tap cells hold no logic and are left out of the shading
 FILL_CLASSES = ("SPACER", "WELLTAP", "ENDCAP")
 
@@ -184,14 +188,14 @@ class Picture:
     def text(self, cell, label, x, y):
         cell.shapes(self.texts).insert(db.DText(label, db.DTrans(db.DVector(x, y))))
 
-    def panel(self, source, box_um, width_um, y_um):
-        """Places the part of source inside box_um so that it is width_um wide, its top at y_um."""
+    def panel(self, source, box_um, width_um, y_um, x_um=0.0):
+        """Places the part of source inside box_um so that it is width_um wide, its top left at (x_um, y_um)."""
         box = db.DBox(*box_um)
         part = source
         if not source.dbbox().inside(box):
             part = self.layout.cell(self.layout.clip(source.cell_index(), box.to_itype(UNIT)))
         magnification = width_um / box.width()
-        shift = db.DVector(-box.left * magnification, y_um - box.top * magnification)
+        shift = db.DVector(x_um - box.left * magnification, y_um - box.top * magnification)
         self.top.insert(db.DCellInstArray(part.cell_index(), db.DCplxTrans(magnification, 0, False, shift)))
         return magnification, shift
 
@@ -241,25 +245,49 @@ def stripes(period, offset, horizontal):
     return "\n".join(rows)
 
 
-def legend(picture, entries, x, y, step):
-    """One row of swatches with their names under the panels."""
+def legend(picture, entries, x, y, step, right=None):
+    """Rows of swatches with their names under the panels, a new row where one would pass right."""
+    start = x
     for name, label in entries:
+        advance = step * (2 + 0.55 * len(label))
+        if right is not None and x > start and x + advance > right:
+            x = start
+            y -= step * 1.2
         picture.box(picture.top, name, (x, y - step * 0.6, x + step * 0.8, y))
         picture.text(picture.top, label, x + step, y - step * 0.6)
-        x += step * (2 + 0.55 * len(label))
+        x += advance
+    return y - step * 0.6
 
 
-def label_macros(picture, macros, box_um, placement, margin):
-    """Names each macro's kind (and short instance name) on a panel, at the left of its visible part."""
+def label_macros(picture, macros, box_um, placement, margin, tall_pixel=None):
+    """Names each macro's kind (and short instance name) on a panel, at the left of its visible part.
+
+    tall_pixel is the pixel size (um) of a picture of a tall die.
+    """
     magnification, shift = placement
     for name, master, box in macros:
         left, right = max(box[0], box_um[0]), min(box[2], box_um[2])
         bottom, top = max(box[1], box_um[1]), min(box[3], box_um[3])
         if right - left < 4 * margin / magnification or top <= bottom:
             continue
-        label = master if any(mark in name for mark in "./") else f"{master} {name}"
-        picture.text(picture.top, label, left * magnification + shift.x + margin,
-                     (bottom + top) / 2 * magnification + shift.y)
+        x = left * magnification + shift.x + margin
+        y = (bottom + top) / 2 * magnification + shift.y
+        if any(mark in name for mark in "./"):
+            lines = [master]
+        elif tall_pixel:
+            lines = [master, name]
+        else:
+            lines = [f"{master} {name}"]
+        # Macros on a tall die are narrow, so each name gets a line of its
+        # own, and a line wider than the macro is left out rather than drawn
+        # over its neighbour.
+        if tall_pixel:
+            room = (right - left) * magnification - margin * 2
+            lines = [line for line in lines if len(line) * CHARACTER_WIDTH * tall_pixel < room]
+            if (top - bottom) * magnification < (len(lines) + 1) * LINE_HEIGHT * tall_pixel:
+                continue
+        for index, line in enumerate(lines):
+            picture.text(picture.top, line, x, y - index * LINE_HEIGHT * (tall_pixel or 0))
 
 
 # ----------------------------------------------------------------------------
@@ -273,7 +301,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--bins", type=int, default=100, help="density bins along the long edge")
-    parser.add_argument("--zoom", help="x0,y0,x1,y1 in um, drawn enlarged under the whole die")
+    parser.add_argument("--zoom", help="x0,y0,x1,y1 in um, drawn enlarged under the whole die, "
+                        "or beside it on a die taller than wide")
     parser.add_argument("--wire-layers", default="M4,M5,M6,M7")
     parser.add_argument("--max-kb", type=int, default=300)
     args = parser.parse_args()
@@ -310,8 +339,19 @@ def main():
     picture.layer("supply", SUPPLY_COLOR, pattern=HOLLOW, frame=SUPPLY_COLOR)
     picture.layer("zoom", ZOOM_COLOR, pattern=HOLLOW, frame=ZOOM_COLOR, line=2)
 
-    # Logic cell area by bin
+    # Pixel size
+    # A die taller than wide has its zoom beside it, drawn as tall as the die,
+    # and --width spans both panels.
     x0, y0, x1, y1 = die
+    tall = y1 - y0 > x1 - x0
+    zoom = [float(value) for value in args.zoom.split(",")] if args.zoom else None
+    if tall:
+        zoom_width = (zoom[2] - zoom[0]) * (y1 - y0) / (zoom[3] - zoom[1]) if zoom else 0.0
+        pixel = (x1 - x0 + zoom_width) / (args.width - (24 if zoom else 0))
+    else:
+        pixel = (x1 - x0) / args.width
+
+    # Logic cell area by bin
     bin_size = max(x1 - x0, y1 - y0) / args.bins
     columns = int((x1 - x0) / bin_size) + 1
     rows = int((y1 - y0) / bin_size) + 1
@@ -336,7 +376,7 @@ def main():
                                                       x0 + (column + 1) * bin_size, y0 + (row + 1) * bin_size))
 
     # Signal wiring, widened to half a pixel of the whole die and merged
-    half_pixel = int((x1 - x0) / args.width / 2 / UNIT) + 1
+    half_pixel = int(pixel / 2 / UNIT) + 1
     segment_count = 0
     for name in wire_layers:
         region = db.Region()
@@ -350,7 +390,7 @@ def main():
         picture.box(design, "macro_fill", box)
         picture.box(design, "macro", box)
     picture.box(design, "die", die)
-    marker = (x1 - x0) / args.width * 3
+    marker = pixel * 3
     bumps = 0
     for supply, box in pins:
         if not supply:
@@ -362,11 +402,20 @@ def main():
 
     # Panels: the whole die, then the zoom
     width = x1 - x0
-    gap = width / args.width * 16
-    label_macros(picture, macros, die, picture.panel(design, die, width, y1), gap * 0.2)
+    gap = pixel * 16
+    label_macros(picture, macros, die, picture.panel(design, die, width, y1), gap * 0.2,
+                  pixel if tall else None)
     bottom = y0
-    if args.zoom:
-        zoom = [float(value) for value in args.zoom.split(",")]
+    right = None
+    if zoom and tall:
+        left = width + gap * 1.5
+        picture.box(picture.top, "zoom", zoom)
+        picture.text(picture.top, f"enlarged: y {zoom[1]:g} to {zoom[3]:g} um", left, y1 + gap * 0.2)
+        placement = picture.panel(design, zoom, zoom_width, y1, left)
+        label_macros(picture, macros, zoom, placement, gap * 0.2, pixel)
+        picture.box(picture.top, "zoom", (left, y0, left + zoom_width, y1))
+        right = left + zoom_width
+    elif zoom:
         picture.box(picture.top, "zoom", zoom)
         picture.text(picture.top, f"enlarged below: x {zoom[0]:g} to {zoom[2]:g} um",
                      zoom[0], zoom[1] - gap * 0.9)
@@ -375,12 +424,14 @@ def main():
         magnification = placement[0]
         bottom = y0 - gap * 1.5 - (zoom[3] - zoom[1]) * magnification
         picture.box(picture.top, "zoom", (x0, bottom, x1, y0 - gap * 1.5))
+    elif tall:
+        right = x1
     entries = [(f"cells{len(CELL_SHADES) - 1}", "logic cells, density")]
     entries += [(name, name) for name in wire_layers if wires.get(name)]
     entries += [("macro", "macro"), ("pin", "signal pin")]
     if bumps:
         entries.append(("supply", "supply bump point"))
-    legend(picture, entries, x0, bottom - gap * 0.8, gap)
+    legend(picture, entries, x0, bottom - gap * 0.8, gap, right)
 
     height, size_kb = picture.render(args.out, args.width, args.max_kb)
     print(f"layout_png: wrote {args.out} ({args.width} x {height}, {size_kb:.0f} KB, "
