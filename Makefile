@@ -145,10 +145,18 @@ LAYOUT_THREADS ?= 8
 
 SIGNOFF_FLAGS  ?= --record
 PHASES         := $(BUILD)/signoff/phases.txt
+# The RTL's own checks (formal, saturation bench) run with the strip; a
+# derivative has the same RTL and runs the checks of its layout alone, with
+# its floorplan check.
+ifeq ($(VARIANT),strip)
 OWN_CHECKS     := check-cells views-check scan-check x-check checks-bad formal-mutant98 \
                   formal-mutant98-bad saturation-bench saturation-bench-bad saturation-bench-mutant \
                   cell-bars cell-bars-bad formal-mutant98-assumptions formal-mutant98-assumptions-bad \
                   formal-mutant98-assumptions-counts
+else
+OWN_CHECKS     := check-cells check-floorplan views-check scan-check x-check checks-bad \
+                  cell-bars cell-bars-bad
+endif
 
 # $(1) phase name, $(2) command; appends its times and exit status
 phase = { start=$$(date +%s); $(2); rc=$$?; end=$$(date +%s); \

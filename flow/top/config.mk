@@ -71,10 +71,10 @@ export CORRIDOR_WIDTH       = 22.14
 export FOOTPRINT_TCL        = $(GULCH_FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL   = $(GULCH_FLOW_DIR)/top/floorplan.tcl
 export IO_CONSTRAINTS       = $(GULCH_FLOW_DIR)/top/io.tcl
-# Pin edges: domain A, domain B, and ring, scan and clk_cfg
+# Pin edges of domain A and domain B, and the region of ring, scan and clk_cfg
 export PINS_A_EDGE          = top
 export PINS_B_EDGE          = bottom
-export PINS_OTHER_EDGE      = left
+export PINS_OTHER_REGION    = left:*
 export PDN_TCL              = $(GULCH_FLOW_DIR)/top/pdn.tcl
 export POST_PDN_TCL         = $(GULCH_FLOW_DIR)/top/pads.tcl
 # Rows stop 6 um beside every macro, so the 12 um channels between banks hold

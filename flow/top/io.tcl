@@ -42,4 +42,4 @@ foreach {side prefix clock reset} [list $::env(PINS_A_EDGE) a_ clk_a rst_a_n $::
 # ----------------------------------------------------------------------------
 
 set names [concat clk_cfg rst_cfg_n [ports_matching $block ring_*] [ports_matching $block scan_*]]
-set_io_pin_constraint -region $::env(PINS_OTHER_EDGE):* -pin_names $names
+set_io_pin_constraint -region $::env(PINS_OTHER_REGION) -pin_names $names

@@ -5,11 +5,14 @@
 # Outline, about 1:2 with the long side along the strip: the strip bank's
 # core turned, 64.80 x 129.60 (1200 sites, 480 rows), 53.1%
 #   macro bands    two pairs, each 16.72 + 31.36 + 16.72 = 64.80 across the
-#                  core; AB flush with the south core edge, BA 10.8 above it,
-#                  so the bands end at 55.08, 11.8 um below the pin clusters
-#                  (run r23: with the bands up to the clusters' first pin,
-#                  the data pins' wires ran down the 1.08 um margin beside
-#                  the BA macros, one M5 track over on 9 gcell edges)
+#                  core; AB flush with the south core edge, BA right above it
+#                  past both keep-outs (4.0), so the bands end at 48.28 and
+#                  no row lies between them; the clusters start 18.6 um
+#                  higher (run r23: with rows between the bands, the read
+#                  side's output logic sat there and its port wires ran up
+#                  the 1.08 um margin beside the BA macros, one M5 track
+#                  over on 2 to 12 gcell edges, and the outputs missed by up
+#                  to 15 ps)
 #   die            core + 1.08 on every side: 66.96 x 131.76
 BANK_DIE_WIDTH              = 66.96
 BANK_DIE_HEIGHT             = 131.76
@@ -17,5 +20,5 @@ export IO_CONSTRAINTS       = $(GULCH_FLOW_DIR)/vertical/bank_io.tcl
 
 export BUFFER_ARRANGEMENT   = stacked
 export BUFFER_PIN_CHANNEL   = 31.36
-export BUFFER_BAND_GAP      = 10.8
+export BUFFER_BAND_GAP      = 4.0
 export PIN_CLUSTER_START    = 66.88

@@ -16,7 +16,10 @@ export BANK_CHANNEL         = 8.64
 export POST_FLOORPLAN_TCL   = $(GULCH_FLOW_DIR)/vertical/top_floorplan.tcl
 export PINS_A_EDGE          = left
 export PINS_B_EDGE          = right
-export PINS_OTHER_EDGE      = bottom
+# Ring, scan and clk_cfg keep to the south end of the west corridor. Bank 0
+# stands 1.1 um from the south edge, and pins under it sent their wires along
+# that margin, 15 gcell edges over at the first global route (run r23).
+export PINS_OTHER_REGION    = bottom:1.0-21.0
 
 # Rows stop 6 um above and below every macro, so the channels between banks
 # hold no row, tap or endcap; the corridors beside the banks keep rows from
