@@ -298,3 +298,176 @@ its counterexample.
      - The update adds n and subtracts the freed beats of the same cycle.
      - model check_pipeline. Bench run single_beat, one path kept busy with
        1-beat packets ends at full credit.
+
+4 Review of the vertical derivative
+===================================
+
+The floorplan of the vertical derivative (Gulch-IDB architecture plan, section 12)
+was reviewed before its layout by working concrete cases through it with the
+figures of the design. The cases read the derivative's settings and scripts, the
+ASAP7 technology LEF and track setup, the LEF views of both memories, the bank's
+abstract and the floorplan and placement DEFs of both levels of run r23, which was
+in progress, with release 2.0's floorplans for comparison. The DEFs of run r23 were
+built with a band gap of 4.0 um between the buffer pairs, the plan's value, where the
+committed settings give 10.8 um (V1). The floorplan check was run on those DEFs. No
+layout stage, sign-off check or timing run was made for the review, so the cases on
+routing, timing and IR drop are estimates that the named checks decide.
+
+A serious finding breaks a target or leaves the derivative without a check. A minor
+one affects a margin, a statement of the plan or a comment. Cases that pass are
+listed where they came close or differ from the strip, and the fix column says
+"none needed". The last column names the check that covers each case, and run r23
+is the derivative's layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The derivative's bank settings place the BA pair 10.8 um above the AB pair,
+       and section 12.2 places it 4.0 um above, so that the two 2 um keep-outs meet.
+       The committed gap leaves 6.8 um of rows (25 rows across the 64.80 um core)
+       between the pairs, ends the bands at 55.08 um and leaves 11.8 um to the pin
+       clusters instead of 18.6 um. By the plan's account of run r23, rows between
+       the pairs (21.6 um there) drew the read side's output logic between them and
+       cost the outputs up to 15 ps.
+     - serious
+     - BUFFER_BAND_GAP of the derivative's bank settings becomes 4.0 um and its
+       comment follows section 12.2 (band end 48.28 um, clusters 18.6 um clear).
+       The plan stays as it is.
+     - floorplan check (check_floorplan, derivative's settings), run r23 class
+       table (bank outputs)
+   * - V2
+     - The floorplan check holds the strip's targets whatever the outline. On the
+       placed DEFs of run r23 it fails with 1,088 findings at the bank and 858 at
+       the top, all from those targets. It expects pins on the north, south and west
+       edges, banks 2 and 3 as FN instead of FS, buffer read pins in the strip's
+       halves, and channels along x, which gives -66.960 um between banks in one
+       column. The derivative therefore has no floorplan
+       check, and its early steps would stop at this one.
+     - serious
+     - The floorplan check takes its targets from the outline's settings, with pin
+       edges west, east and south, clusters at the north end of the bank's edges,
+       banks R0 and MX, channels along y and scan pins on the bank's south edge.
+       A bad case of the derivative's own shows it failing.
+     - floorplan check (check_floorplan, derivative's settings) and its bad case
+   * - V3
+     - Section 12.3 gave 96 pins on the south edge. The top has 94 there, clk_cfg,
+       rst_cfg_n, 68 ring pins and 24 scan pins, 1.16 um to a pin over the 109.08 um
+       of the core's width. The placed pins stand 1.006 um apart on M5.
+     - minor
+     - Plan corrected in section 12.3 to 94 pins, 1.16 um to a pin.
+     - floorplan check (check_floorplan, derivative's settings)
+   * - V4
+     - Section 12.4 gave the longest bus as about 340 um. From the middle of the
+       center (442.8 um) to the far end of bank 0's cluster (68.0 um) and of bank 3's
+       (817.5 um) it is 374.8 um, about the same as on the strip (378 um). It still
+       takes three stages of 125 um under the 150 um spacing. A stage on M5 and M7
+       is no slower than on M4 and M6 (the platform's RC products, 3.31 and 1.84
+       against 3.85 and 2.09 ohm fF per square micron). M3, which takes the share
+       of the mouth that M2 took on the strip, has 5.59, above M4 but below M2's
+       8.53.
+     - minor
+     - Plan corrected in section 12.4 to about 375 um. No change to the repeaters or
+       the margins of section 6.4.
+     - run r23 class table (write bus to the banks, bank outputs), sign-off slack
+   * - V5
+     - Bank 0 stands 1.104 um above the south die edge, with its six scan pins on
+       its south edge, and 58 of the 94 south-edge pins lie within its width
+       (22.18 to 89.14 um). All 64 wires leave sideways in that margin, on about 23
+       M4 and 17 M6 tracks, under a bank that obstructs M1 to M6. The strip had the
+       same case on its west edge (57 of 94 pins beside bank 0, bank 0's scan pins
+       facing the edge), and it routed clean in run r22.
+     - minor
+     - None needed. Passes as on the strip.
+     - sign-off routing, run r23
+   * - V6
+     - The 380 domain A pins were placed from 322.6 to 538.8 um, and the AB table
+       stands 1.1 um from the west die edge from 359.5 to 526.1 um, so 148 of the
+       pins face its back. Its obstruction covers M1 to M4 and the pins are on M4,
+       so each needs a via stack to M6 inside the 1.1 um margin and crosses the
+       table on M6, where the tables' own M6 straps take about a quarter of the
+       tracks (about 1,900 remain over 166.6 um). On the strip the pins were on M5
+       and crossed the table on their own layer. 112 domain B pins face the BA
+       table's back in the same way.
+     - minor
+     - None needed if routing is clean. Otherwise the pin regions leave out the
+       tables' span (168 um remain, 0.44 um to a pin).
+     - sign-off routing, run r23
+   * - V7
+     - M9 now runs along the strip. VDD's padded straps lie at 30.4 to 38.4 and 80.4
+       to 88.4 um, and VSS's at 5.4 to 13.4 and 55.4 to 63.4 um. A fifth VSS strap at
+       106.38 um gets no pad, since its pad would reach past the die edge. The east
+       edge then lies 47.9 um from the nearest padded VSS strap and the west edge
+       30.4 um from VDD's, along M8, where the strip's M8 ran at most about 22 um
+       between bundles. The pad count, 36 a rail, is the strip's, and the top had
+       0.30% left under its 2.5% in run r22.
+     - minor
+     - None needed before sign-off's IR analysis. If the top misses its 2.5%, the
+       M9 pattern is centred across the width (one rail at about 18 and 68 um, the
+       other at 43 and 93 um), which brings the farthest point to about 39 um and
+       gives every strap a pad.
+     - sign-off ir
+   * - V8
+     - The bank pitch of 140.40 um is 26 supply pitches, 2,925 M4 pitches and 520
+       rows, so bank 1 keeps bank 0's phase exactly. Banks 2 and 3 move 4.374 um
+       south and snap 6 nm north, and their VDD rows then lie 18 nm below the M8
+       straps' centre lines. The method takes bank 0's row before bank 0 snaps and
+       each snap is 0 to 47 nm, so it bounds the offset at 48 nm. The plan's 24 nm
+       holds for this abstract (18 nm), not by the method. A 1.6 um strap over a
+       0.288 um row allows 656 nm.
+     - minor
+     - None needed. The strap holds any offset the method can give.
+     - grid_align at the floorplan
+   * - V9
+     - Section 12.4 counts about 10 scan wires at the center's south mouth. With all
+       eleven chains' ports on the south edge and the segments' flops in the
+       center, each bank chain crosses the mouth twice (banks 0 and 1 with the link
+       from their segment, banks 2 and 3 with the scan output coming back), so the
+       banks add 16, the top's three chains 6 and scan_en and scan_mode 2. About 24
+       scan wires put the mouth at 555 of 741 tracks, 75% against the 70% target.
+       This count is reasoned from the chain order, not measured.
+     - minor
+     - The plan's count of the south mouth takes about 24 scan wires. No change to
+       the corridors, since the bus count, not scan, sets them.
+     - run r23 global route (nets across the south mouth)
+   * - V10
+     - The 8.64 um channels hold no rows, since the 6 um row halo above and below
+       each bank leaves none. Only the scan pins of banks 1 and 2 face them, six
+       wires each, 20 to 33 um from the corridors on about 180 M4 tracks.
+       Bank 3's scan pins face the 4.37 um above it, which also holds no rows, and
+       leave it sideways in the same way. The requirement's 12 um is met.
+     - minor
+     - None needed.
+     - floorplan check (check_floorplan, derivative's settings), sign-off routing
+   * - V11
+     - A bank cluster gives 0.177 um to a pin (3.7 M4 tracks) against the strip
+       bank's 0.180 um. The placer packed the 360 pins of each side into 49.4 um
+       (west) and 52.7 um (east) of the 63.88 um, two tracks apart at the closest.
+       The top's A and B edges give 0.88 um to a pin on M4, and every pin layer
+       runs across its edge.
+     - minor
+     - None needed. Passes, with less room than on the strip.
+     - sign-off routing, run r23
+   * - V12
+     - The derivative's top settings give 3,292 rows in the core and a center of
+       about 338 um. The core holds 3,288 rows of 0.27 um ((889.92 - 2.16) / 0.27),
+       and the center is 339.05 um high in run r23's floorplan.
+     - minor
+     - The comment in the derivative's top settings gives 3,288 rows and 339 um.
+     - none, a comment
+   * - V13
+     - The outlines meet the goals by the strip's margins, the top 98,994.7 um2
+       against 99,200 and the bank 8,822.6 um2 against 8,850. By one count for both
+       outlines, the center keeps about 29,000 um2 of rows after the tables and their
+       halos (28,750 on the strip), and the corridors beside the banks and channels
+       about 20,750 um2 (21,000 on the strip). The margins of section 6.4 stand on
+       that basis and on V4.
+     - minor
+     - None needed.
+     - sign-off outline check, run r23 class table

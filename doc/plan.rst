@@ -760,8 +760,8 @@ core edge with its pins facing east (MY) and the BA table by the east edge with 
 pins facing west (R0). Unlike the strip, the tables stand in the kit's own
 orientation, so their M4 pins are reached along M4. The domain A pins (380 with clk_a
 and rst_a_n) lie on the west edge beside the center, 0.88 um to a pin, and the domain
-B pins on the east edge. The ring, scan, clk_cfg and rst_cfg_n pins (96) lie on the
-109 um of the south edge, 1.1 um to a pin. The clock trees start from their pins as
+B pins on the east edge. The ring, scan, clk_cfg and rst_cfg_n pins (94) lie on the
+109 um of the south edge, 1.16 um to a pin. The clock trees start from their pins as
 on the strip: clk_a on the west edge and clk_b on the east edge at the center, and
 clk_cfg at the south end, where the ring node's cells are pulled by their pins.
 
@@ -788,7 +788,7 @@ strip's mouth traffic, runs across the corridors here, so the router can use M3
 and M3 and 15% on M4 to M7.
 
 The longest bus runs from the ingress at the center to the far end of bank 0's and
-bank 3's clusters, about 340 um, as on the strip. The repeaters stay BUFx4 or
+bank 3's clusters, about 375 um, as on the strip. The repeaters stay BUFx4 or
 larger at most 150 um apart, so the longest bus takes three stages, and the margins
 of section 6.4 stand: a stage of 150 um on M5 and M7 has the delay and edge of one
 on M4 and M6.
