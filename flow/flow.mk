@@ -51,23 +51,42 @@ $(GDS_TECH): $(call content,$(GDS_TECH_KIT))
 .PHONY: flow-bank-cts flow-bank-grt flow-bank-route flow-bank-final bank-views
 .PHONY: flow-top-floorplan flow-top-global flow-top-place flow-top-report
 .PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final
-.PHONY: place ci-place ci-bank-checks check-floorplan-case flow-clean
+.PHONY: place ci-place ci-bank-checks check-floorplan check-floorplan-case check-floorplan-vertical-case flow-clean
 
 place: flow-bank-place flow-bank-report flow-top-place flow-top-report
+
+# Floorplan targets and flow settings of the outline
+FLOORPLAN_TARGETS  = flow/floorplan_targets$(VARIANT_TAG).toml
+BANK_CONFIGS       = flow/bank/config.mk $(wildcard flow/$(VARIANT)/bank.mk)
+TOP_CONFIGS        = flow/top/config.mk $(wildcard flow/$(VARIANT)/top.mk)
+BANK_CHECK_LEFS    = $(BUILD)/lib/sram_2clk_128x64.lef
+TOP_CHECK_LEFS     = $(FLOW_BUILD)/bank/crossing_bank.lef $(TABLE_LEF_TOP)
+
+# $(1) level, $(2) targets, $(3) DEF, $(4) flow configs, $(5) LEFs
+check_floorplan = $(PYTHON) scripts/check_floorplan.py --level $(1) --targets $(2) --def $(3) \
+	$(addprefix --config ,$(4)) $(addprefix --lef ,$(5))
 
 # CI: the bank through global placement, its constraints, macros and
 # supplies, both levels against the floorplan targets, and the early sign-off
 # of both levels
-ci-place: flow-bank-global ci-bank-checks check-floorplan-case flow-top-global
-	$(PYTHON) scripts/check_floorplan.py --level bank --def $(FLOW_BUILD)/bank/3_3_place_gp.def \
-		--config flow/bank/config.mk --lef $(BUILD)/lib/sram_2clk_128x64.lef
-	$(PYTHON) scripts/check_floorplan.py --level top --def $(FLOW_BUILD)/top/3_3_place_gp.def \
-		--config flow/top/config.mk --lef $(FLOW_BUILD)/bank/crossing_bank.lef \
-		--lef $(TABLE_LEF_TOP)
+ci-place: flow-bank-global ci-bank-checks check-floorplan-case $(if $(VARIANT_TAG),check-floorplan-vertical-case) \
+          flow-top-global
+	$(call check_floorplan,bank,$(FLOORPLAN_TARGETS),$(FLOW_BUILD)/bank/3_3_place_gp.def,$(BANK_CONFIGS),$(BANK_CHECK_LEFS))
+	$(call check_floorplan,top,$(FLOORPLAN_TARGETS),$(FLOW_BUILD)/top/3_3_place_gp.def,$(TOP_CONFIGS),$(TOP_CHECK_LEFS))
 	signoff run $(BANK_TOML) --early $(FLOW_BUILD)/bank/3_3_place_gp.def \
 		--out $(abspath $(BUILD))/signoff_early_bank
 	signoff run $(TOP_TOML) --early $(FLOW_BUILD)/top/3_3_place_gp.def \
 		--out $(abspath $(BUILD))/signoff_early_top
+
+# Both placed levels of the outline; each level is checked even when the
+# other fails
+check-floorplan: $(FLOW_BUILD)/bank/placed.def $(FLOW_BUILD)/top/placed.def $(BANK_CHECK_LEFS)
+	set -o pipefail; status=0; \
+	$(call check_floorplan,bank,$(FLOORPLAN_TARGETS),$(FLOW_BUILD)/bank/placed.def,$(BANK_CONFIGS),$(BANK_CHECK_LEFS)) \
+		| tee $(FLOW_BUILD)/check_floorplan_bank.log || status=1; \
+	$(call check_floorplan,top,$(FLOORPLAN_TARGETS),$(FLOW_BUILD)/top/placed.def,$(TOP_CONFIGS),$(TOP_CHECK_LEFS)) \
+		| tee $(FLOW_BUILD)/check_floorplan_top.log || status=1; \
+	exit $$status
 
 # Unconstrained endpoints, names that match nothing, illegal macros and open
 # supplies stop CI. The timer only warns of an unmatched name, so the log is
@@ -79,11 +98,37 @@ ci-bank-checks: $(FLOW_BUILD)/bank/3_3_place_gp.def
 		|| { grep -E 'FLW-1|ERROR' $(FLOW_BUILD)/bank/ci_checks.log; exit 1; }
 	! grep -E '$(UNMATCHED)' $(FLOW_BUILD)/bank/ci_checks.log
 
-# The floorplan check must fail on its bad case
-check-floorplan-case:
-	! $(PYTHON) scripts/check_floorplan.py --level bank --def tests/cases/check_floorplan_bad/bank.def \
-		--config tests/cases/check_floorplan_bad/config.mk --lef $(BUILD)/lib/sram_2clk_128x64.lef \
+# The floorplan check must fail on its bad cases with the findings listed
+# beside them. $(1) log, $(2) expected findings
+expect_findings = while read -r line; do grep -qF -- "$$line" $(1) || { echo "missing finding: $$line"; exit 1; }; \
+	done < $(2)
+
+STRIP_CASE         = tests/cases/check_floorplan_bad
+
+check-floorplan-case: $(BANK_CHECK_LEFS)
+	mkdir -p $(FLOW_BUILD)
+	! $(call check_floorplan,bank,flow/floorplan_targets.toml,$(STRIP_CASE)/bank.def,$(STRIP_CASE)/config.mk,$(BANK_CHECK_LEFS)) \
 		> $(FLOW_BUILD)/check_floorplan_case.log
+	$(call expect_findings,$(FLOW_BUILD)/check_floorplan_case.log,$(STRIP_CASE)/expected.txt)
+
+# The derivative's top against the strip's targets, and a stacked bank with
+# its bands swapped, a clock pin below the cluster and a scan pin beside the
+# channel against the derivative's. The top's DEF comes from the derivative's
+# build, which a strip build reaches in its vertical folder.
+VERTICAL_CASE      = tests/cases/check_floorplan_vertical
+VERTICAL_BUILD     = $(if $(VARIANT_TAG),$(abspath $(BUILD)),$(abspath $(BUILD))/vertical)
+VERTICAL_TOP_DEF   = $(VERTICAL_BUILD)/flow/top/3_3_place_gp.def
+VERTICAL_TOP_LEFS  = $(VERTICAL_BUILD)/flow/bank/crossing_bank.lef $(VERTICAL_BUILD)/flow/top/fakeram7_2048x39.lef
+VERTICAL_LOGS      = $(FLOW_BUILD)/check_floorplan_vertical_case
+
+check-floorplan-vertical-case: $(VERTICAL_TOP_DEF) $(BANK_CHECK_LEFS)
+	mkdir -p $(VERTICAL_LOGS)
+	! $(call check_floorplan,top,flow/floorplan_targets.toml,$(VERTICAL_TOP_DEF),flow/top/config.mk flow/vertical/top.mk,$(VERTICAL_TOP_LEFS)) \
+		> $(VERTICAL_LOGS)/top.log
+	$(call expect_findings,$(VERTICAL_LOGS)/top.log,$(VERTICAL_CASE)/expected_top.txt)
+	! $(call check_floorplan,bank,flow/floorplan_targets_vertical.toml,$(VERTICAL_CASE)/bank.def,flow/bank/config.mk flow/vertical/bank.mk,$(BANK_CHECK_LEFS)) \
+		--no-chains > $(VERTICAL_LOGS)/bank.log
+	$(call expect_findings,$(VERTICAL_LOGS)/bank.log,$(VERTICAL_CASE)/expected_bank.txt)
 
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python

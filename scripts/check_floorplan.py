@@ -8,35 +8,17 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
-# Targets by level: utilization band, keep-out, pin sides, routing layers
-TARGETS = {
-    "bank": {
-        "utilization": (0.50, 0.58),
-        "keep_out_um": 2.0,
-        "sides": [("clk_a", "N"), ("a_*", "N"), ("clk_b", "S"), ("b_*", "S"), ("scan_*", "W")],
-        "cluster": "east",
-        "top_signal_layer": "M6",
-        "supply_layer": "M6",
-        "chains": {"clk_a": 0, "clk_b": 1},
-    },
-    "top": {
-        "utilization": (0.0, 0.70),
-        "keep_out_um": 2.0,
-        "sides": [("clk_a", "N"), ("rst_a_n", "N"), ("a_*", "N"), ("clk_b", "S"), ("rst_b_n", "S"),
-                  ("b_*", "S"), ("ring_*", "W"), ("scan_*", "W"), ("clk_cfg", "W"), ("rst_cfg_n", "W")],
-        "cluster": None,
-        "top_signal_layer": "M7",
-        "supply_layer": "M9",
-        "chains": {"clk_a": 8, "clk_b": 9, "clk_cfg": 10},
-        "segments": [("clk_a", 0, "u_bank0", "scan_in[0]"), ("clk_a", 2, "u_bank1", "scan_in[0]"),
-                     ("clk_a", 4, "u_bank2", "scan_in[0]"), ("clk_a", 6, "u_bank3", "scan_in[0]"),
-                     ("clk_b", 1, "u_bank0", "scan_in[1]"), ("clk_b", 3, "u_bank1", "scan_in[1]"),
-                     ("clk_b", 5, "u_bank2", "scan_in[1]"), ("clk_b", 7, "u_bank3", "scan_in[1]")],
-    },
+EDGES = ("N", "S", "W", "E")
+REQUIRED = {
+    "bank": ["die", "aspect", "utilization", "keep_out_um", "top_signal_layer", "supply_layer", "chains",
+             "pins", "macros"],
+    "top": ["die", "aspect", "utilization", "keep_out_um", "top_signal_layer", "supply_layer", "chains",
+            "pins", "banks", "tables"],
 }
 
 
@@ -125,13 +107,36 @@ def read_def(path):
     return design
 
 
-def read_config(path):
+def read_config(paths):
+    """Settings of the flow's config files; a later file overrides an earlier one."""
     values = {}
-    for line in open(path):
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*(#.*)?$", line)
-        if match:
-            values[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*(#.*)?$", line)
+            if match:
+                values[match.group(1)] = match.group(2)
     return values
+
+
+def read_targets(path, level):
+    with open(path, "rb") as handle:
+        targets = tomllib.load(handle).get(level)
+    if targets is None:
+        sys.exit(f"check_floorplan: {path} has no [{level}] targets")
+    missing = [key for key in REQUIRED[level] if key not in targets]
+    if missing:
+        sys.exit(f"check_floorplan: {path} lacks {level} targets {', '.join(missing)}")
+    edges = [rule["edge"] for rule in targets["pins"]]
+    if level == "bank":
+        edges += [edge for pair in targets["macros"]["pairs"] for edge in pair["flush"]]
+        edges += list(targets["macros"]["read_side"].values())
+    else:
+        edges += [spec["edge"] for clock, spec in targets["tables"].items() if isinstance(spec, dict)]
+    unknown = sorted(set(edges) - set(EDGES))
+    if unknown:
+        sys.exit(f"check_floorplan: {path} names unknown edges {unknown}")
+    targets["segments"] = [tuple(segment) for segment in targets.get("segments", [])]
+    return targets
 
 
 def footprint(master, x, y, orient):
@@ -211,22 +216,40 @@ def pin_side(design, xy):
     return min(distances, key=distances.get)
 
 
-def check_pins(design, targets, failures):
+def check_die(design, targets, failures):
     x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    die = targets["die"]
+    print(f"die {width:.3f} x {height:.3f} um")
+    if abs(width - die["width"]) > die["tolerance"] or abs(height - die["height"]) > die["tolerance"]:
+        failures.add("die", f"{width:.3f} x {height:.3f} um, target {die['width']} x {die['height']}")
+    aspect = targets["aspect"]
+    ratio = width / height
+    if abs(ratio / aspect["ratio"] - 1) > aspect["tolerance"]:
+        failures.add("die", f"aspect {ratio:.4f} (width over height), target {aspect['ratio']}")
+
+
+def check_pins(design, targets, failures):
+    rules = [(pattern, rule) for rule in targets["pins"] for pattern in rule["ports"]]
     for name, pin in sorted(design["pins"].items()):
         if pin["use"] in ("POWER", "GROUND"):
             continue
         if pin["xy"] is None:
             failures.add("pins", f"{name} is not placed")
             continue
-        wanted = next((side for pattern, side in targets["sides"] if re.fullmatch(pattern.replace("*", ".*"), name)), None)
-        if wanted is None:
+        rule = next((rule for pattern, rule in rules if re.fullmatch(pattern.replace("*", ".*"), name)), None)
+        if rule is None:
             continue
+        wanted = rule["edge"]
         side = pin_side(design, pin["xy"])
         if side != wanted:
             failures.add("pins", f"{name} on the {side} edge, target {wanted}")
-        if targets["cluster"] == "east" and wanted in ("N", "S") and pin["xy"][0] < (x0 + x1) / 2:
-            failures.add("pins", f"{name} outside the east half of the {wanted} edge")
+        if "span" in rule:
+            low, high = rule["span"]
+            along = pin["xy"][0] if wanted in ("N", "S") else pin["xy"][1]
+            if not low <= along <= high:
+                part = rule.get("part", f"span {low}..{high} um")
+                failures.add("pins", f"{name} outside the {part} of the {wanted} edge")
 
 
 def driver_of(design, masters, net):
@@ -267,19 +290,30 @@ def clock_root(design, masters, pin_nets, inst, pin):
     return None
 
 
-def check_macros(design, masters, macros, failures, pin_nets):
+def union(boxes):
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def edge_gap(box, outline, edge):
+    return {"W": box[0] - outline[0], "S": box[1] - outline[1], "E": outline[2] - box[2], "N": outline[3] - box[3]}[edge]
+
+
+def check_macros(design, masters, macros, targets, failures, pin_nets, core):
+    wanted = targets["macros"]
+    buffers = []
     for name, box in macros:
         master_name, x, y, orient = design["components"][name]
         master = masters[master_name]
-        if not master_name.startswith("sram_2clk"):
+        if master_name != wanted["master"]:
             continue
+        buffers.append((name, box))
         reader = clock_root(design, masters, pin_nets, name, "clk1")
         read = [r for pin, (_, rects) in master["pins"].items() if pin.startswith("dout1") for r in rects]
         write = [r for pin, (_, rects) in master["pins"].items() if pin.startswith("din0") for r in rects]
         signal = [r for pin, (_, rects) in master["pins"].items() if pin not in ("VDD", "VSS") for r in rects]
         center = lambda rects: [sum(v) / len(v) for v in zip(*[transform(master, orient, ((r[0] + r[2]) / 2, (r[1] + r[3]) / 2)) for r in rects])]
         read_center, write_center, pin_center = center(read), center(write), center(signal)
-        want_north = reader == "clk_a"
+        want_north = wanted["read_side"].get(reader) == "N"
         if (read_center[1] > write_center[1]) != want_north:
             failures.add("orientation", f"{name} ({orient}) reads on {reader} but its read pins face the other half")
         face_east = pin_center[0] > (box[2] - box[0]) / 2
@@ -290,25 +324,103 @@ def check_macros(design, masters, macros, failures, pin_nets):
             failures.add("orientation", f"{name} ({orient}) pin edge faces no partner macro")
         else:
             gap = min(other[0] - box[2] if face_east else box[0] - other[2] for other in partner)
-            if gap < 14.0:
-                failures.add("orientation", f"{name} pin channel {gap:.1f} um, under 14 um for taps")
+            if gap < wanted["min_pin_channel_um"]:
+                failures.add("orientation", f"{name} pin channel {gap:.1f} um, under {wanted['min_pin_channel_um']:g} um for taps")
+    check_arrangement(design, masters, buffers, wanted, failures, pin_nets, core)
 
 
-def check_banks(design, masters, failures):
-    banks = sorted((x, name, orient, footprint(masters[master], x, y, orient))
-                   for name, (master, x, y, orient) in design["components"].items() if master == "crossing_bank")
-    if len(banks) != 4:
-        failures.add("banks", f"{len(banks)} crossing banks placed, expected 4")
-        return
+def check_arrangement(design, masters, buffers, wanted, failures, pin_nets, core):
+    # Pairs by write clock, in the order the targets list them: west to east
+    # in a row, south to north when stacked
+    pairs = []
+    for spec in wanted["pairs"]:
+        writer = spec["writer"]
+        members = [box for name, box in buffers if clock_root(design, masters, pin_nets, name, "clk0") == writer]
+        if len(members) != 2:
+            failures.add("arrangement", f"{len(members)} {wanted['master']} macros written on {writer}, expected 2")
+            continue
+        box = union(members)
+        pairs.append((writer, box))
+        if abs(members[0][1] - members[1][1]) >= 1.0:
+            failures.add("arrangement", f"the {writer} pair is not in one band")
+        for edge in spec["flush"]:
+            gap = edge_gap(box, core, edge)
+            if abs(gap) > wanted["flush_tolerance_um"]:
+                failures.add("arrangement", f"the {writer} pair stands {gap:.3f} um off the {edge} core edge")
+    for (lower, lower_box), (upper, upper_box) in zip(pairs, pairs[1:]):
+        if wanted["arrangement"] == "row":
+            if upper_box[0] < lower_box[2]:
+                failures.add("arrangement", f"the {upper} pair is not east of the {lower} pair")
+            if abs(upper_box[1] - lower_box[1]) >= 1.0:
+                failures.add("arrangement", f"the {lower} and {upper} pairs are not in one row")
+        elif wanted["arrangement"] == "stacked":
+            gap = upper_box[1] - lower_box[3]
+            print(f"band gap {lower} to {upper}: {gap:.3f} um")
+            if gap < 0:
+                failures.add("arrangement", f"the {upper} pair is not above the {lower} pair")
+        else:
+            failures.add("arrangement", f"unknown arrangement '{wanted['arrangement']}'")
+
+
+def check_banks(design, masters, targets, failures):
+    wanted = targets["banks"]
+    along = 0 if wanted["axis"] == "x" else 1
+    banks = sorted((box[along], name, orient, box) for name, (master, x, y, orient) in design["components"].items()
+                   if master == wanted["master"] for box in [footprint(masters[master], x, y, orient)])
+    if len(banks) != len(wanted["orientations"]):
+        failures.add("banks", f"{len(banks)} crossing banks placed, expected {len(wanted['orientations'])}")
+        return None
     for position, (_, name, orient, _) in enumerate(banks):
-        wanted = "N" if position < 2 else "FN"
-        if orient != wanted:
-            failures.add("banks", f"{name} is {orient}, target {wanted} (pin clusters toward the center)")
-    for west, east in ((banks[0], banks[1]), (banks[2], banks[3])):
-        channel = east[3][0] - west[3][2]
-        print(f"channel {west[1]} to {east[1]}: {channel:.3f} um")
-        if channel > 12.0 + 1e-6 or channel < 0:
-            failures.add("banks", f"channel between {west[1]} and {east[1]} is {channel:.3f} um, at most 12")
+        target = wanted["orientations"][position]
+        if orient != target:
+            failures.add("banks", f"{name} is {orient}, target {target} (pin clusters toward the center)")
+
+    # Corridors on both sides of the bank row or column
+    across = ("S", "N") if along == 0 else ("W", "E")
+    for _, name, _, box in banks:
+        for edge in across:
+            corridor = edge_gap(box, design["die"], edge)
+            if abs(corridor - wanted["corridor_um"]) > wanted["corridor_tolerance_um"]:
+                failures.add("banks", f"{name} leaves {corridor:.3f} um to the {edge} die edge, "
+                                      f"corridor {wanted['corridor_um']} um")
+
+    for first, second in wanted["channels"]:
+        lower, upper = banks[first], banks[second]
+        channel = upper[3][along] - lower[3][along + 2]
+        print(f"channel {lower[1]} to {upper[1]}: {channel:.3f} um")
+        if channel > wanted["max_channel_um"] + 1e-6 or channel < 0:
+            failures.add("banks", f"channel between {lower[1]} and {upper[1]} is {channel:.3f} um, "
+                                  f"at most {wanted['max_channel_um']:g}")
+    return banks
+
+
+def check_tables(design, masters, targets, failures, pin_nets, core, banks):
+    wanted = targets["tables"]
+    clocks = {clock: spec for clock, spec in wanted.items() if isinstance(spec, dict)}
+    found = {clock: 0 for clock in clocks}
+    along = 0 if targets["banks"]["axis"] == "x" else 1
+    for name, (master, x, y, orient) in sorted(design["components"].items()):
+        if master != wanted["master"]:
+            continue
+        box = footprint(masters[master], x, y, orient)
+        clock = clock_root(design, masters, pin_nets, name, wanted["clock_pin"])
+        if clock not in clocks:
+            failures.add("tables", f"{name} is clocked by {clock}, target one of {sorted(clocks)}")
+            continue
+        found[clock] += 1
+        spec = clocks[clock]
+        if orient != spec["orient"]:
+            failures.add("tables", f"{name} ({clock}) is {orient}, target {spec['orient']}")
+        gap = edge_gap(box, core, spec["edge"])
+        if abs(gap) > wanted["flush_tolerance_um"]:
+            failures.add("tables", f"{name} ({clock}) stands {gap:.3f} um off the {spec['edge']} core edge")
+        if banks:
+            first, second = (banks[index] for index in wanted["between"])
+            if box[along] < first[3][along + 2] or box[along + 2] > second[3][along]:
+                failures.add("tables", f"{name} ({clock}) reaches outside the center between {first[1]} and {second[1]}")
+    for clock, count in found.items():
+        if count != 1:
+            failures.add("tables", f"{count} {wanted['master']} tables on {clock}, expected 1")
 
 
 def net_sinks(design, masters, pin_nets, net):
@@ -447,23 +559,24 @@ def check_chains(design, masters, targets, failures, pin_nets):
 
 def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets")
-    parser.add_argument("--level", choices=sorted(TARGETS), required=True)
+    parser.add_argument("--targets", required=True, help="targets of the outline (TOML)")
+    parser.add_argument("--level", choices=sorted(REQUIRED), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True, help="flow config; a later one overrides")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--no-chains", action="store_true", help="floorplan DEF, before stitching")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.config] + args.lef:
+    for path in [args.targets, args.def_file] + args.config + args.lef:
         if not os.path.exists(path):
             sys.exit(f"check_floorplan: missing {path}")
 
+    targets = read_targets(args.targets, args.level)
     masters = {}
     for path in sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))) + args.lef:
         read_lef(path, masters)
     design = read_def(args.def_file)
     config = read_config(args.config)
-    targets = TARGETS[args.level]
     failures = Failures()
 
     unknown = {master for master, _, _, _ in design["components"].values() if master not in masters}
@@ -479,14 +592,18 @@ def main():
             pin_nets[connection] = net
 
     margin = float(config.get("BANK_MARGIN", config.get("TOP_MARGIN", "0")) or 0)
+    x0, y0, x1, y1 = design["die"]
+    core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
+    check_die(design, targets, failures)
     check_routing(config, targets, design, failures)
     check_utilization(design, masters, targets, failures, margin)
     macros = check_keep_outs(design, masters, targets, failures)
     check_pins(design, targets, failures)
     if args.level == "bank":
-        check_macros(design, masters, macros, failures, pin_nets)
+        check_macros(design, masters, macros, targets, failures, pin_nets, core)
     else:
-        check_banks(design, masters, failures)
+        banks = check_banks(design, masters, targets, failures)
+        check_tables(design, masters, targets, failures, pin_nets, core, banks)
     if not args.no_chains:
         check_chains(design, masters, targets, failures, pin_nets)
 
