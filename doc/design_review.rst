@@ -339,7 +339,8 @@ is the derivative's layout run.
      - serious
      - BUFFER_BAND_GAP of the derivative's bank settings becomes 4.0 um and its
        comment follows section 12.2 (band end 48.28 um, clusters 18.6 um clear).
-       The plan stays as it is.
+       The plan stays as it is. Done in the settings; the bank of run r23's
+       later layouts routes with no overflow.
      - floorplan check (check_floorplan, derivative's settings), run r23 class
        table (bank outputs)
    * - V2
@@ -383,9 +384,12 @@ is the derivative's layout run.
        M4 and 17 M6 tracks, under a bank that obstructs M1 to M6. The strip had the
        same case on its west edge (57 of 94 pins beside bank 0, bank 0's scan pins
        facing the edge), and it routed clean in run r22.
-     - minor
-     - None needed. Passes as on the strip.
-     - sign-off routing, run r23
+     - serious
+     - Run r23's first global route of the top showed the case failing: the wires
+       of those pins ran along the 1.1 um margin and 15 gcell edges there ended
+       over capacity. The ring, scan and clk_cfg pins now keep to the south end of
+       the west corridor (0.21 um to a pin), and the plan says so.
+     - run r23 global route, sign-off routing
    * - V6
      - The 380 domain A pins were placed from 322.6 to 538.8 um, and the AB table
        stands 1.1 um from the west die edge from 359.5 to 526.1 um, so 148 of the
@@ -408,10 +412,9 @@ is the derivative's layout run.
        between bundles. The pad count, 36 a rail, is the strip's, and the top had
        0.30% left under its 2.5% in run r22.
      - minor
-     - None needed before sign-off's IR analysis. If the top misses its 2.5%, the
-       M9 pattern is centred across the width (one rail at about 18 and 68 um, the
-       other at 43 and 93 um), which brings the farthest point to about 39 um and
-       gives every strap a pad.
+     - The derivative's M9 pattern is centred across the width (VDD bundles at
+       about 18 and 68 um, VSS at 43 and 93 um), which gives every strap a pad and
+       brings the farthest point within about 43 um of each rail.
      - sign-off ir
    * - V8
      - The bank pitch of 140.40 um is 26 supply pitches, 2,925 M4 pitches and 520
@@ -460,6 +463,7 @@ is the derivative's layout run.
        and the center is 339.05 um high in run r23's floorplan.
      - minor
      - The comment in the derivative's top settings gives 3,288 rows and 339 um.
+       Done.
      - none, a comment
    * - V13
      - The outlines meet the goals by the strip's margins, the top 98,994.7 um2

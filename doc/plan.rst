@@ -761,7 +761,9 @@ pins facing west (R0). Unlike the strip, the tables stand in the kit's own
 orientation, so their M4 pins are reached along M4. The domain A pins (380 with clk_a
 and rst_a_n) lie on the west edge beside the center, 0.88 um to a pin, and the domain
 B pins on the east edge. The ring, scan, clk_cfg and rst_cfg_n pins (94) lie on the
-109 um of the south edge, 1.16 um to a pin. The clock trees start from their pins as
+south edge within the west corridor, from 1.0 to 21.0 um, 0.21 um to a pin. Bank 0
+stands 1.1 um from the south edge, and in run r23's first global route the wires of
+pins under it ran along that margin and left 15 gcell edges over capacity. The clock trees start from their pins as
 on the strip: clk_a on the west edge and clk_b on the east edge at the center, and
 clk_cfg at the south end, where the ring node's cells are pulled by their pins.
 
@@ -802,4 +804,8 @@ over the banks' M6 supply rows, as on the strip. The M9 mesh keeps its 50 um pit
 so two bundles of each rail fit across the 111.24 um width, and the bump pads stand
 every 50 um along the strip. That gives 36 pads a rail, as on the strip (two rows of
 18 there). The drop to the banks at the ends runs along M9 rather than across it.
+The bundles are centred across the width, VDD at about 18 and 68 um and VSS at 43
+and 93 um, so that every strap has a pad and no point lies more than about 43 um
+from a padded strap of each rail. The strip's offsets would leave a VSS strap by the
+east edge without a pad and that edge 47.9 um from a padded VSS strap.
 The split of 2.5% for the top and 0.5% for the bank stays.

@@ -51,7 +51,7 @@ $(GDS_TECH): $(call content,$(GDS_TECH_KIT))
 .PHONY: flow-bank-cts flow-bank-grt flow-bank-route flow-bank-final bank-views
 .PHONY: flow-top-floorplan flow-top-global flow-top-place flow-top-report
 .PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final
-.PHONY: place ci-place ci-bank-checks check-floorplan check-floorplan-case check-floorplan-vertical-case flow-clean
+.PHONY: place ci-place ci-place-bank ci-bank-checks check-floorplan check-floorplan-case check-floorplan-vertical-case flow-clean
 
 place: flow-bank-place flow-bank-report flow-top-place flow-top-report
 
@@ -77,6 +77,13 @@ ci-place: flow-bank-global ci-bank-checks check-floorplan-case $(if $(VARIANT_TA
 		--out $(abspath $(BUILD))/signoff_early_bank
 	signoff run $(TOP_TOML) --early $(FLOW_BUILD)/top/3_3_place_gp.def \
 		--out $(abspath $(BUILD))/signoff_early_top
+
+# CI for a second outline: its bank through global placement with the same
+# checks, its floorplan check and its early sign-off
+ci-place-bank: flow-bank-global ci-bank-checks
+	$(call check_floorplan,bank,$(FLOORPLAN_TARGETS),$(FLOW_BUILD)/bank/3_3_place_gp.def,$(BANK_CONFIGS),$(BANK_CHECK_LEFS))
+	signoff run $(BANK_TOML) --early $(FLOW_BUILD)/bank/3_3_place_gp.def \
+		--out $(abspath $(BUILD))/signoff_early_bank
 
 # Both placed levels of the outline; each level is checked even when the
 # other fails

@@ -63,10 +63,14 @@ count_step bench_top
 count_step bench_bank
 
 # synthesis, the bank through global placement with the floorplan checks and
-# the early sign-off of both levels, and equivalence of the placed netlist
+# the early sign-off of both levels, and equivalence of the placed netlist;
+# beside them the vertical derivative's bank through global placement
 step synth        make synth
+background_step place_vertical make VARIANT=vertical ci-place-bank
 step place        make ci-place
 step equiv        make equiv-placed
+wait
+count_step place_vertical
 
 echo "ci:${failures:- no failures}"
 echo "$passed passed, $failed failed"

@@ -76,6 +76,8 @@ export PINS_A_EDGE          = top
 export PINS_B_EDGE          = bottom
 export PINS_OTHER_REGION    = left:*
 export PDN_TCL              = $(GULCH_FLOW_DIR)/top/pdn.tcl
+# Offsets of each rail's four M9 straps under its bump pads
+export M9_STRAP_OFFSETS     = 5.3 8.3 11.3 14.3
 export POST_PDN_TCL         = $(GULCH_FLOW_DIR)/top/pads.tcl
 # Rows stop 6 um beside every macro, so the 12 um channels between banks hold
 # no row, tap or endcap at all.

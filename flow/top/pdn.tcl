@@ -87,7 +87,7 @@ add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.544} -pitch {10.8} -offset {2.0}
 add_pdn_stripe -grid {core} -layer {M8} -width [micron $m8_width] -spacing [micron $m8_spacing] \
   -pitch [micron $pin_pitch] -offset [micron $m8_offset]
-foreach m9_offset { 5.3 8.3 11.3 14.3 } {
+foreach m9_offset $::env(M9_STRAP_OFFSETS) {
   add_pdn_stripe -grid {core} -layer {M9} -width {2.0} -spacing {23.0} -pitch {50.0} -offset $m9_offset
 }
 add_pdn_connect -grid {core} -layers {M1 M2}

@@ -14,11 +14,12 @@ source $::env(GULCH_FLOW_DIR)/pins.tcl
 # Clock domains: clk_a west, clk_b east
 # ----------------------------------------------------------------------------
 
-# Both clusters take the north part of their edge, clear of the macro bands.
+# Both clusters take the north part of their edge, clear of the macro bands,
+# and stop short of the corner, where the corridor turns toward the center.
 # Banks 2 and 3 are mirrored north to south at the top, so every cluster
 # faces the center of the strip.
 set cluster_y0 $::env(PIN_CLUSTER_START)
-set cluster_y1 [expr { $die_height - 1.0 }]
+set cluster_y1 $::env(PIN_CLUSTER_END)
 
 foreach {side prefix clock} { left a_ clk_a right b_ clk_b } {
   set names [concat $clock [ports_matching $block "${prefix}*"]]

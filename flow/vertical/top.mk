@@ -4,11 +4,11 @@
 
 # Strip of 1:8 (width to height), west long edge toward core A
 #   width      bank die 66.96 + west and east corridors of 22.14 = 111.24
-#   height     8 x 111.24 = 889.92 (3292 rows of 0.27 in the core)
+#   height     8 x 111.24 = 889.92 (3288 rows of 0.27 in the core)
 #   banks      pitch 140.40 (13 x 10.8), so the plain channels are 8.64 um
 #              and the M6 supply rows and M4 pins of banks 0 and 1 keep one
 #              phase; banks 2 and 3 (MX) are moved onto bank 0's row phase
-#   center     about 338 um high between banks 1 and 2, holds the two tables
+#   center     about 339 um high between banks 1 and 2, holds the two tables
 #              (166.6 long, unturned) and the logic
 TOP_DIE_WIDTH               = 111.24
 TOP_DIE_HEIGHT              = 889.92
@@ -26,3 +26,16 @@ export PINS_OTHER_REGION    = bottom:1.0-21.0
 # 2 um off them.
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 6
+
+# M9 runs along the strip here, and two bundles of each rail fit across it.
+# The strip's offsets left a fifth VSS strap by the east edge without a pad and
+# the east edge 47.9 um from a padded VSS strap. Bundles centred at 18.1 and
+# 68.1 um (VDD) and 43.1 and 93.1 um (VSS) give every strap a pad and bring
+# the farthest point within about 43 um of each rail.
+export M9_STRAP_OFFSETS     = 12.6 15.6 18.6 21.6
+
+# The banks' west edge lies on a gcell line of the global route (0.57 um), so
+# the corridor's inner column keeps its whole capacity beside the banks. At
+# 22.176 um the bank took 54 nm of that column and five of its tracks, and the
+# corridor's traffic past bank 2's corner overflowed there (run r23).
+export CORRIDOR_WIDTH       = 22.23
