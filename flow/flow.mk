@@ -445,6 +445,34 @@ routed-pictures: $(FLOW_BUILD)/bank/final.def $(FLOW_BUILD)/top/final.def
 	$(MAKE) --no-print-directory top-congestion
 
 # ----------------------------------------------------------------------------
+# Layout digests
+# ----------------------------------------------------------------------------
+
+# Digests of both levels' final DEF and GDS, the GDS without the stream-out's
+# dates, to show that a change leaves a layout as it was
+.PHONY: layout-digests layout-digests-bad
+layout-digests: $(FLOW_BUILD)/bank/final.gds $(FLOW_BUILD)/top/final.gds
+	$(PYTHON) scripts/layout_digest.py --def $(FLOW_BUILD)/bank/final.def --gds $(FLOW_BUILD)/bank/final.gds \
+		--def $(FLOW_BUILD)/top/final.def --gds $(FLOW_BUILD)/top/final.gds \
+		| sed 's|$(FLOW_BUILD)/||' | tee $(FLOW_BUILD)/layout_digests.txt
+
+# A bank GDS with one coordinate byte changed gives another digest, and one
+# cut short fails
+DIGEST_CASES    = $(FLOW_BUILD)/digest_cases
+
+layout-digests-bad: $(FLOW_BUILD)/bank/final.gds
+	mkdir -p $(DIGEST_CASES)
+	$(PYTHON) -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); \
+		at = data.find(bytes([0x00, 0x0c, 0x10, 0x03])); assert at > 0; data[at + 7] ^= 1; \
+		open(sys.argv[2], "wb").write(data)' $(FLOW_BUILD)/bank/final.gds $(DIGEST_CASES)/moved.gds
+	head -c 100000 $(FLOW_BUILD)/bank/final.gds > $(DIGEST_CASES)/cut.gds
+	test "$$($(PYTHON) scripts/layout_digest.py --gds $(FLOW_BUILD)/bank/final.gds | cut -c1-64)" != \
+		"$$($(PYTHON) scripts/layout_digest.py --gds $(DIGEST_CASES)/moved.gds | cut -c1-64)"
+	! $(PYTHON) scripts/layout_digest.py --gds $(DIGEST_CASES)/cut.gds > $(DIGEST_CASES)/cut.log 2>&1
+	grep -q 'no ENDLIB record\|cut at byte\|bytes at byte' $(DIGEST_CASES)/cut.log
+	@echo "LAYOUT DIGEST BAD CASES FAIL AS EXPECTED  moved coordinate, file cut short"
+
+# ----------------------------------------------------------------------------
 # Congestion map of the top's global route
 # ----------------------------------------------------------------------------
 

@@ -75,6 +75,9 @@ export IO_CONSTRAINTS       = $(GULCH_FLOW_DIR)/top/io.tcl
 export PINS_A_EDGE          = top
 export PINS_B_EDGE          = bottom
 export PINS_OTHER_REGION    = left:*
+export PINS_CLEAR_OF_TABLES = 0
+# Distance in um from the inner banks to the domain pins
+export PINS_BANK_CLEARANCE  = 2.0
 export PDN_TCL              = $(GULCH_FLOW_DIR)/top/pdn.tcl
 # Offsets of each rail's four M9 straps under its bump pads
 export M9_STRAP_OFFSETS     = 5.3 8.3 11.3 14.3

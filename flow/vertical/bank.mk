@@ -21,9 +21,9 @@ export IO_CONSTRAINTS       = $(GULCH_FLOW_DIR)/vertical/bank_io.tcl
 export BUFFER_ARRANGEMENT   = stacked
 export BUFFER_PIN_CHANNEL   = 31.36
 export BUFFER_BAND_GAP      = 4.0
-# Pin clusters: 360 pins from 66.88 to 125.76 um, 0.164 um a pin. Ending 1 um
-# from the corner put the pins where the top's corridor turns in toward the
-# center, and 3 of the top's 4 overflowed gcell edges lay at those corners
+# Pin clusters: 360 pins from 66.88 um to 1 um short of the north corner,
+# 0.177 um a pin. Stopping them 6 um short instead did not clear the top's
+# corners and left the bank's input paths 4.8 ps after its hold repair
 # (run r23).
 export PIN_CLUSTER_START    = 66.88
-export PIN_CLUSTER_END      = 125.76
+export PIN_CLUSTER_END      = 130.76

@@ -14,8 +14,7 @@ source $::env(GULCH_FLOW_DIR)/pins.tcl
 # Clock domains: clk_a west, clk_b east
 # ----------------------------------------------------------------------------
 
-# Both clusters take the north part of their edge, clear of the macro bands,
-# and stop short of the corner, where the corridor turns toward the center.
+# Both clusters take the north part of their edge, clear of the macro bands.
 # Banks 2 and 3 are mirrored north to south at the top, so every cluster
 # faces the center of the strip.
 set cluster_y0 $::env(PIN_CLUSTER_START)

@@ -39,3 +39,15 @@ export M9_STRAP_OFFSETS     = 12.6 15.6 18.6 21.6
 # 22.176 um the bank took 54 nm of that column and five of its tracks, and the
 # corridor's traffic past bank 2's corner overflowed there (run r23).
 export CORRIDOR_WIDTH       = 22.23
+
+# The tables' backs face the domain pins' edges. Pins behind them climbed to
+# M5 in the 1.1 um margin and crossed the tables over their dense M6 and M7
+# straps, and the gcells over the AB table's pin edge ended one track over
+# after the global route's repairs (run r23). The pins keep off the tables'
+# span: 86 um before and after them, 0.45 um to a pin.
+export PINS_CLEAR_OF_TABLES = 1
+
+# The domain pins stop 10 um from the inner banks. Ending 2 um from bank 2,
+# their wires met the corridor's traffic north past its corner, one track
+# over on one gcell edge (run r23).
+export PINS_BANK_CLEARANCE  = 10.0
