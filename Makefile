@@ -154,8 +154,8 @@ OWN_CHECKS     := check-cells views-check scan-check x-check checks-bad formal-m
                   cell-bars cell-bars-bad formal-mutant98-assumptions formal-mutant98-assumptions-bad \
                   formal-mutant98-assumptions-counts
 else
-OWN_CHECKS     := check-cells check-floorplan check-floorplan-vertical-case views-check scan-check \
-                  x-check checks-bad cell-bars cell-bars-bad
+OWN_CHECKS     := check-cells check-floorplan check-floorplan-vertical-case grt-overflow grt-overflow-bad \
+                  views-check scan-check x-check checks-bad cell-bars cell-bars-bad
 endif
 
 # $(1) phase name, $(2) command; appends its times and exit status

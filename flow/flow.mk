@@ -473,6 +473,33 @@ layout-digests-bad: $(FLOW_BUILD)/bank/final.gds
 	@echo "LAYOUT DIGEST BAD CASES FAIL AS EXPECTED  moved coordinate, file cut short"
 
 # ----------------------------------------------------------------------------
+# Global route overflow
+# ----------------------------------------------------------------------------
+
+# The derivative's goal: no gcell edge over capacity in the route that
+# detailed routing starts from, read from the top's congestion list
+.PHONY: grt-overflow grt-overflow-bad
+
+# $(1) congestion list
+grt_overflow = line=$$(grep -E '^final: [0-9]+ gcell edges over capacity' $(1)) \
+		|| { echo "GRT OVERFLOW FAIL  no line of the final route in $(1)"; exit 1; }; \
+	echo "$$line"; edges=$$(echo "$$line" | awk '{ print $$2 }'); \
+	test "$$edges" -eq 0 || { echo "GRT OVERFLOW FAIL  $$edges gcell edges over capacity before detailed routing"; exit 1; }; \
+	echo "GRT OVERFLOW PASS"
+
+grt-overflow: $(FLOW_BUILD)/top/congestion.txt
+	@$(call grt_overflow,$<)
+
+# Release 2.0's list (45 edges) and the same list without its final route
+grt-overflow-bad:
+	mkdir -p $(FLOW_BUILD)
+	! ( $(call grt_overflow,tests/cases/grt_overflow/strip.txt) ) > $(FLOW_BUILD)/grt_overflow_strip.log
+	grep -q 'FAIL  45 gcell edges' $(FLOW_BUILD)/grt_overflow_strip.log
+	! ( $(call grt_overflow,tests/cases/grt_overflow/cut.txt) ) > $(FLOW_BUILD)/grt_overflow_cut.log
+	grep -q 'FAIL  no line of the final route' $(FLOW_BUILD)/grt_overflow_cut.log
+	@echo "GRT OVERFLOW BAD CASES FAIL AS EXPECTED  45 edges over, list without its final route"
+
+# ----------------------------------------------------------------------------
 # Congestion map of the top's global route
 # ----------------------------------------------------------------------------
 

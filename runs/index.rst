@@ -76,3 +76,4 @@ The records below give cause, fix and figures for each run.
    r20_recovery_release_1_3
    r21_speed_grade_833
    r22_release_2_0
+   r23_vertical_floorplan
