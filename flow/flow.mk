@@ -306,7 +306,10 @@ $(FLOW_BUILD)/top/cts.def: $(call content,$(FLOW_BUILD)/top/placed.def $(ROUTE_H
 	$(call flow_make,top) do-4_1_cts do-4_cts
 	$(call flow_def,top,gulch_idb/base/4_cts.odb,cts.def)
 
+# The router writes its congestion reports only for a route with overflow,
+# so the stage's earlier reports go first.
 $(FLOW_BUILD)/top/grt.def: $(call content,$(FLOW_BUILD)/top/cts.def $(TOP_HOOKS))
+	rm -f $(FLOW_BUILD)/top/work/reports/asap7/gulch_idb/base/congestion*.rpt
 	$(call flow_make,top) do-5_1_grt
 	$(call flow_def,top,gulch_idb/base/5_1_grt.odb,grt.def)
 
@@ -509,6 +512,7 @@ top-congestion: $(FLOW_BUILD)/top/congestion.png
 # Gcell usage and guides of the first route (routed again from the clock tree
 # database) and of the route that detailed routing starts from
 $(FLOW_BUILD)/top/gcell_first.txt $(FLOW_BUILD)/top/gcell_final.txt &: $(call content,$(FLOW_BUILD)/top/grt.def flow/gcell_usage.tcl)
+	rm -f $(FLOW_BUILD)/top/gcell_first_congestion*.rpt
 	$(call flow_make,top) run RUN_SCRIPT=$(CURDIR)/flow/gcell_usage.tcl RUN_LOG_NAME_STEM=gcell_first \
 		GCELL_ROUTE=first GCELL_FILE=$(FLOW_BUILD)/top/gcell_first.txt > $(FLOW_BUILD)/top/gcell_first.log
 	$(call flow_make,top) run RUN_SCRIPT=$(CURDIR)/flow/gcell_usage.tcl RUN_LOG_NAME_STEM=gcell_final \

@@ -71,9 +71,13 @@ edge at 22.176 um entered by 54 nm, which took five of its tracks: 24 against
 route has no overflow. The incremental routes after the repairs (1,182 hold
 buffers) then filled the gcells over the AB table's pin edge, where 148
 domain A pins behind the table climbed over it, and one edge past bank 2's
-corner, where the pins ended 2 um from the bank. T6 and T7 moved the pins; the
-last edge lies by the AB table's pin edge (26.8, 385.3 um). Detailed routing
-started from T7 and ended with no violation.
+corner, where the pins ended 2 um from the bank. T6 and T7 moved the pins.
+The router still counts one edge of T7 over its adjusted capacity, by the AB
+table's pin edge (26.8, 385.3 um), where its marker reads 29 tracks used of
+29: the adjusted capacity lies a fraction below 29. The project's count of the
+same route from the gcell usage (``make top-congestion``, whole tracks) finds
+no gcell over capacity, and ``make grt-overflow`` passes on it. Detailed
+routing started from T7 and ended with no violation.
 
 3 Slack by path class
 =====================
@@ -131,8 +135,8 @@ area 7,898.1 um2 (the strip: 7,831.8 um2).
 5 Open
 ======
 
-- The top's global route leaves one gcell edge one track over after the
-  repairs, by the AB table's pin edge. The goal of no overflow before
-  detailed routing is met at the first route and missed by that edge after
-  three different changes of cause (pins, corridor, pin spans).
+- After the repairs the router counts one gcell edge of the top over its
+  adjusted capacity (29 tracks used of 29), by the AB table's pin edge, where
+  the project's whole-track count finds none. The first route has none by
+  both counts.
 - The design review ran beside the first layouts rather than before them.

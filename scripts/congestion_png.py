@@ -66,9 +66,14 @@ def read_usage(path):
 
 
 def report_total(path):
-    """Overflow in tracks summed over the entries of a router congestion report."""
+    """Overflow in tracks summed over the entries of a router congestion report.
+
+    The router writes no report for a route without overflow, and the flow
+    removes the stage's reports before the stage runs, so a missing report
+    is a route with none.
+    """
     if not os.path.exists(path):
-        sys.exit(f"congestion_png: missing {path}")
+        return 0
     return sum(int(value) for value in re.findall(r"congestion:(\d+)", open(path).read()))
 
 
