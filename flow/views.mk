@@ -311,7 +311,8 @@ views-check-bad: views
 		> $(VIEW_CASES)/clock_to_output_equal.txt
 	grep -q '^CLOCK TO OUTPUT FAIL  a_push_valid: fast view not below slow view' $(VIEW_CASES)/clock_to_output_equal.txt
 	grep -qE '$(MACHINE_READS)' constraints/gulch_idb.func.sdc
-	$(PYTHON_EXE) tests/cases/views_bad_gds/make_gds.py --out $(VIEW_CASES)/gds --bank $(BANK_OUT)/crossing_bank.gds
+	$(PYTHON_EXE) tests/cases/views_bad_gds/make_gds.py --out $(VIEW_CASES)/gds --bank $(BANK_OUT)/crossing_bank.gds \
+		--top-size $$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1,\2/p' $(TOP_OUT)/gulch_idb.lef | head -n 1)
 	! $(call gds_check,top,gulch_idb,$(TOP_OUT),$(VIEW_CASES)/gds/damaged.gds,$(TOP_GDS_MACROS)) \
 		> $(VIEW_CASES)/gds_damaged.txt
 	grep -qF 'GDS FAIL  gulch_idb: bounding box (0, 0) to (100, 50) um' $(VIEW_CASES)/gds_damaged.txt

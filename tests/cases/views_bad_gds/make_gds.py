@@ -17,6 +17,7 @@ import klayout.db as db
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
 parser.add_argument("--bank", help="the bank's hand-off GDS")
+parser.add_argument("--top-size", default="889.92,111.24", help="the top's width and height in um")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 
@@ -44,7 +45,8 @@ place(layout, top, "crossing_bank", 4)
 layout.write(os.path.join(args.out, "damaged.gds"))
 
 # A bank other than the bank's own GDS, one placement short
-layout, top = new_layout("gulch_idb", 889.92, 111.24)
+top_width, top_height = (float(value) for value in args.top_size.split(","))
+layout, top = new_layout("gulch_idb", top_width, top_height)
 bank = place(layout, top, "crossing_bank", 3)
 bank.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 131.76, 66.96))
 place(layout, top, "fakeram7_2048x39", 2)
