@@ -413,8 +413,9 @@ is the derivative's layout run.
        0.30% left under its 2.5% in run r22.
      - minor
      - The derivative's M9 pattern is centred across the width (VDD bundles at
-       about 18 and 68 um, VSS at 43 and 93 um), which gives every strap a pad and
-       brings the farthest point within about 43 um of each rail.
+       about 17 and 67 um, VDD at 42 and 92 um in run r24's layout), which gives
+       every bundle a pad and brings the farthest point within about 41 um of
+       each rail.
      - sign-off ir
    * - V8
      - The bank pitch of 140.40 um is 26 supply pitches, 2,925 M4 pitches and 520

@@ -804,8 +804,8 @@ over the banks' M6 supply rows, as on the strip. The M9 mesh keeps its 50 um pit
 so two bundles of each rail fit across the 111.24 um width, and the bump pads stand
 every 50 um along the strip. That gives 36 pads a rail, as on the strip (two rows of
 18 there). The drop to the banks at the ends runs along M9 rather than across it.
-The bundles are centred across the width, VDD at about 18 and 68 um and VSS at 43
-and 93 um, so that every strap has a pad and no point lies more than about 43 um
-from a padded strap of each rail. The strip's offsets would leave a VSS strap by the
+The bundles are centred across the width, VSS at about 17 and 67 um and VDD at 42
+and 92 um (run r24), so that every bundle has a pad and no point lies more than
+about 41 um from a padded strap of each rail. The strip's offsets would leave a VSS strap by the
 east edge without a pad and that edge 47.9 um from a padded VSS strap.
 The split of 2.5% for the top and 0.5% for the bank stays.

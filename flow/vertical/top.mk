@@ -29,9 +29,9 @@ export MACRO_ROWS_HALO_Y    = 6
 
 # M9 runs along the strip here, and two bundles of each rail fit across it.
 # The strip's offsets left a fifth VSS strap by the east edge without a pad and
-# the east edge 47.9 um from a padded VSS strap. Bundles centred at 18.1 and
-# 68.1 um (VDD) and 43.1 and 93.1 um (VSS) give every strap a pad and bring
-# the farthest point within about 43 um of each rail.
+# the east edge 47.9 um from a padded VSS strap. Bundles centred at about 17
+# and 67 um (VSS) and 42 and 92 um (VDD) give every bundle a pad and bring
+# the farthest point within about 41 um of each rail.
 export M9_STRAP_OFFSETS     = 12.6 15.6 18.6 21.6
 
 # The banks' west edge lies on a gcell line of the global route (0.57 um), so

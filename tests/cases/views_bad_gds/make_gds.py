@@ -31,10 +31,12 @@ def new_layout(name, width, height):
     return layout, top
 
 
-def place(layout, top, name, count):
+def place(layout, top, name, count, tall=False):
     cell = layout.create_cell(name)
     for index in range(count):
-        top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(1.104 + 150 * index, 22.176)))
+        along, across = 1.104 + 150 * index, 22.176
+        top.insert(db.DCellInstArray(cell.cell_index(),
+                                     db.DTrans(across, along) if tall else db.DTrans(along, across)))
     return cell
 
 
@@ -46,10 +48,11 @@ layout.write(os.path.join(args.out, "damaged.gds"))
 
 # A bank other than the bank's own GDS, one placement short
 top_width, top_height = (float(value) for value in args.top_size.split(","))
+tall = top_height > top_width
 layout, top = new_layout("gulch_idb", top_width, top_height)
-bank = place(layout, top, "crossing_bank", 3)
-bank.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 131.76, 66.96))
-place(layout, top, "fakeram7_2048x39", 2)
+bank = place(layout, top, "crossing_bank", 3, tall)
+bank.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 66.96, 131.76) if tall else db.DBox(0, 0, 131.76, 66.96))
+place(layout, top, "fakeram7_2048x39", 2, tall)
 layout.write(os.path.join(args.out, "stale_bank.gds"))
 
 # The bank handed off as the top
