@@ -449,3 +449,41 @@ The views stand for the block within the limits below.
   period, since a bank's view has no setup arc on its scan inputs. Flat timing of the
   hand-off netlists reads +36.0 ps on the worst of them at the slow corner (run r12).
   Functional mode never takes a scan input.
+
+11 Vertical derivative
+======================
+
+The vertical derivative is the same block for a slot between domain A's core to
+the west and domain B's core to the east. It is 111.24 x 889.92 um, with the A-side
+ports on its west edge, the B-side ports on its east edge, and the ring, scan,
+clk_cfg and rst_cfg_n ports at the west end of its south edge. Its partition
+crossing_bank is 66.96 x 131.76 um. Function, ports, clocks, port budgets, supply
+limits and software are those of the strip, and its hand-off views (the same files
+as in section 10) are written from its own layouts by ``make VARIANT=vertical views``
+into build/vertical/views. The following table gives its pins in the final DEF of
+run r24 (commit 23a8090). Every pin lies on the die edge.
+
+=============================================  =====  =====  =========================
+Pins                                           Edge   Layer  Span (um)
+=============================================  =====  =====  =========================
+a_rx_tdata, a_rx_tkeep, a_rx_tlast, valid      west   M4     y 328.43 to 355.69
+a_time                                         west   M4     y 346.86 to 352.91
+a_crd_count, a_crd_valid, a_crd_hopid          west   M4     y 353.39 to 357.52
+clk_a, rst_a_n                                 west   M4     y 355.40, 355.50
+a_tx_tdata, a_tx_tkeep, a_tx_tlast, valid      west   M4     y 528.20 to 542.22
+b_rx_tdata, b_rx_tkeep, b_rx_tlast, valid      east   M4     y 328.33 to 356.46
+b_time                                         east   M4     y 347.92 to 353.96
+b_crd_count, b_crd_valid, b_crd_hopid          east   M4     y 354.06 to 357.52
+clk_b, rst_b_n                                 east   M4     y 355.40, 356.36
+b_tx_tdata, b_tx_tkeep, b_tx_tlast, valid      east   M4     y 528.20 to 549.13
+scan_in, scan_out, scan_en, scan_mode          south  M5     x 6.35 to 14.22
+rst_cfg_n, ring_out_*                          south  M5     x 14.32 to 17.87
+clk_cfg, ring_in_*                             south  M5     x 16.81 to 20.94
+VDD, VSS                                       top    M9     bump pads, below
+=============================================  =====  =====  =========================
+
+The domain pins keep off the span of the path tables (y 359.5 to 526.1), whose
+backs face the long edges. The supply pins are bump pads on the M9 straps, which
+run along the block here: 36 pads a rail in 18 rows every 50 um (y 19.96 to 869.96),
+on two bundles of each rail, their pinned straps centred at about 17 and 67 um
+(VSS) and 42 and 92 um (VDD).

@@ -77,3 +77,4 @@ The records below give cause, fix and figures for each run.
    r21_speed_grade_833
    r22_release_2_0
    r23_vertical_floorplan
+   r24_release_2_1

@@ -15,6 +15,22 @@ crossing_bank,setup_slack_ns,0.011708
 crossing_bank,synth_cells,16789
 crossing_bank,timed_endpoints,21532
 crossing_bank,wire_length_um,111846
+crossing_bank_vertical,bench_a_burst_gbps,153.66
+crossing_bank_vertical,bench_ab_gbps,128
+crossing_bank_vertical,bench_ba_gbps,128.13
+crossing_bank_vertical,cell_area_um2,3265.93
+crossing_bank_vertical,core_area_um2,8398.08
+crossing_bank_vertical,die_area_um2,8822.65
+crossing_bank_vertical,excepted_endpoints,1364
+crossing_bank_vertical,exceptions,14
+crossing_bank_vertical,hold_slack_ns,0.00568
+crossing_bank_vertical,max_delays_ns,0.833
+crossing_bank_vertical,period_ns,0.833
+crossing_bank_vertical,power_mw,44.5
+crossing_bank_vertical,setup_slack_ns,0.022223
+crossing_bank_vertical,synth_cells,16789
+crossing_bank_vertical,timed_endpoints,21532
+crossing_bank_vertical,wire_length_um,121551
 gulch_idb,bench_a_burst_gbps,153.66
 gulch_idb,bench_ab_gbps,128
 gulch_idb,bench_ba_gbps,128.13
@@ -31,3 +47,19 @@ gulch_idb,setup_slack_ns,0.010204
 gulch_idb,synth_cells,31859
 gulch_idb,timed_endpoints,55273
 gulch_idb,wire_length_um,967738
+gulch_idb_vertical,bench_a_burst_gbps,153.66
+gulch_idb_vertical,bench_ab_gbps,128
+gulch_idb_vertical,bench_ba_gbps,128.13
+gulch_idb_vertical,cell_area_um2,7898.66
+gulch_idb_vertical,core_area_um2,96836.9
+gulch_idb_vertical,die_area_um2,98994.7
+gulch_idb_vertical,excepted_endpoints,4016
+gulch_idb_vertical,exceptions,30
+gulch_idb_vertical,hold_slack_ns,0.008898
+gulch_idb_vertical,max_delays_ns,6.833
+gulch_idb_vertical,period_ns,0.833
+gulch_idb_vertical,power_mw,214.698
+gulch_idb_vertical,setup_slack_ns,0.010866
+gulch_idb_vertical,synth_cells,31859
+gulch_idb_vertical,timed_endpoints,55273
+gulch_idb_vertical,wire_length_um,974877

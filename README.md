@@ -12,82 +12,122 @@ on a yield-approved cell list: the top gulch_idb, a strip of 889.92 x 111.24
 um, and the partition crossing_bank, placed four times, with 18 SRAM macros
 in all.
 
+Two outlines are built from one checkout: release 2.0's horizontal strip
+(`make`, build/) and a vertical derivative for a slot between domain A's core
+to the west and domain B's to the east (`make VARIANT=vertical`,
+build/vertical), a top of 111.24 x 889.92 um with the partition turned to
+66.96 x 131.76 um. Both have release 2.0's RTL, bench, clocks and port
+budgets.
+
 ![Routed top level of release 2.0: four banks in a row, path tables at the center, with the west mouth and the center enlarged](runs/gulch_idb_routed.png)
 
-**Release 2.0, commit 7780acd, clk_a at 833 ps (1.2 GHz); records at the
-README's commit.** Release 2.0 is the faster speed grade: the function of
-release 1.3 (its RTL unchanged, its bench held by the specification's lock)
-closed with clk_a at 833 ps in functional mode, on the same outline. `make
-signoff` ran at commit 7780acd in a fresh clone (run r22) and exited non-zero.
-It failed on three items: the listed counts proof of mutant 98
-(signoff/pending), flat timing, which started before the sign-off runs had
-written the parasitics it reads (fixed in commit a344b19 and run afterwards
-on the same build, see below), and the top's sign-off run, which the machine
-stopped for want of memory while a second top run went beside it and which
-was run again on the same build. A later rebuild of e6ba2a1 from a fresh
-clone showed a fourth fault: `make signoff` at e6ba2a1 gives SIGNOFF FAIL at
-the top on `levels` and `record`, since it starts the top's run beside the
-bank's and the top's levels and power checks then find no passing bank run
-on the same GDS; the top's PASS of run r22 comes from a repeat on the same
-build after the bank's run had passed. The ordering is corrected in the
-commit after e6ba2a1 (the top's run starts once the bank's has passed); a new
-`make signoff` of release 2.0 from a clean checkout is under way. Both levels give SIGNOFF PASS on the whole run at 833 ps (the top's from its repeat on the same build), every goal of the release that sign-off measures among them, and both levels give SIGNOFF PASS under the release bars (bank 29 checks, top 30, the top's run after the repeat, from 16:23 to 17:06). Every figure below comes from run r22 unless its row names another run. The sign-off command is a tool
-the project needs; tools/ names the other tools and the steps they run.
-Release 1.3 (commit 39484e8, clk_a at 909 ps) stays rebuildable from its own
-commit.
+**Release 2.1, commit eac5fe9; records at the README's commit.** Release
+2.1 holds release 2.0's strip, unchanged, and the vertical derivative.
 
-Phase times of run r22 (build/signoff/phases.txt, 15-core machine, layout at
-8 threads, sign-off runs at 4 jobs beside the own checks):
+- Release 2.0, strip: its final DEF and GDS at both levels have the digests of
+  a rebuild of e6ba2a1 at the same thread count, at every commit of the
+  derivative's work (run r24, section 2). `make signoff` at e6ba2a1 gave
+  SIGNOFF FAIL at the top on `levels` and `record`, since it started the top's
+  run beside the bank's; the top's PASS of run r22 came from a repeat on the
+  same build. From 190f162 on, the top's run starts once the bank's has
+  passed, and `make signoff` from a fresh clone of 190f162 gave SIGNOFF PASS at
+  both levels (28 and 29 checks) with every own check passing but the listed
+  counts proof (exit 2 on that alone). A fresh clone of d44a560, with the
+  outline's settings in the shared scripts, gave the same passes and figures
+  (run r24, section 1).
+- Vertical derivative: `make VARIANT=vertical signoff` from a fresh clone of
+  23a8090 gave SIGNOFF PASS at the bank (28 checks) and at the top (29), with
+  every goal of the release that sign-off measures, and flat timing passed
+  (func +10.4 ps setup, +7.1 ps hold). Every own check of its layout passed
+  but the views' bad-case check, whose stale-bank case drew the strip's
+  outline; fixed at d7170f6 and eac5fe9 and passed on the same build. Under
+  the release bars the bank gave SIGNOFF PASS (29 checks, record 18 of 18);
+  the top's run under the release bars was under way when this text was
+  written. The later commits change that case and comments only (run r24,
+  section 3).
+
+The sign-off command is a tool the project needs; tools/ names the other tools
+and the steps they run. Release 1.3 (39484e8) and release 2.0 (7780acd) stay
+rebuildable from their own commits.
+
+Phase times of the derivative's `make signoff` (run r24, fresh clone of
+23a8090, 15-core machine, layout at 8 threads, sign-off runs at 4 jobs beside
+the own checks):
 
 | Phase | Start (UTC) | End | Minutes | Exit |
 | --- | --- | --- | --- | --- |
-| layouts | 14:55 | 15:05 | 10 | 0 |
-| check-cells | 15:05 | 15:05 | 0 | 0 |
-| views-check | 15:05 | 15:07 | 1 | 0 |
-| flat-timing | 15:07 | 15:07 | 0 | 2 |
-| scan-check | 15:07 | 15:07 | 0 | 0 |
-| x-check | 15:07 | 15:07 | 0 | 0 |
-| checks-bad | 15:07 | 15:08 | 1 | 0 |
-| formal-mutant98 | 15:08 | 15:13 | 6 | 0 |
-| signoff_gulch_idb | 15:05 | 15:15 | 10 | 137 |
-| formal-mutant98-bad | 15:13 | 15:16 | 2 | 0 |
-| saturation-bench | 15:16 | 15:16 | 0 | 0 |
-| saturation-bench-bad | 15:16 | 15:16 | 0 | 0 |
-| saturation-bench-mutant | 15:16 | 15:16 | 0 | 0 |
-| cell-bars | 15:16 | 15:16 | 0 | 0 |
-| cell-bars-bad | 15:16 | 15:16 | 0 | 0 |
-| signoff_crossing_bank | 15:05 | 15:31 | 26 | 0 |
-| formal-mutant98-assumptions | 15:16 | 15:32 | 16 | 0 |
-| formal-mutant98-assumptions-bad | 15:32 | 15:35 | 3 | 0 |
-| formal-mutant98-assumptions-counts | 15:35 | 16:06 | 31 | 2 |
-| signoff_gulch_idb, repeated on the same build | 15:39 | 16:22 | 42 | 0 |
-| signoff_crossing_bank --release, beside it | 15:39 | 16:22 | 42 | 0 |
-| signoff_gulch_idb --release, after it | 16:23 | 17:06 | 43 | 0 |
+| layouts | 21:59 | 22:08 | 9 | 0 |
+| check-cells | 22:08 | 22:08 | 0 | 0 |
+| check-floorplan | 22:08 | 22:08 | 0 | 0 |
+| check-floorplan-vertical-case | 22:08 | 22:08 | 0 | 0 |
+| grt-overflow | 22:08 | 22:08 | 0 | 0 |
+| grt-overflow-bad | 22:08 | 22:08 | 0 | 0 |
+| views-check | 22:08 | 22:09 | 1 | 0 |
+| scan-check | 22:09 | 22:09 | 0 | 0 |
+| x-check | 22:09 | 22:09 | 0 | 0 |
+| checks-bad | 22:09 | 22:10 | 1 | 2 (views' bad case; passed after the fix on the same build) |
+| cell-bars | 22:10 | 22:10 | 0 | 0 |
+| cell-bars-bad | 22:10 | 22:10 | 0 | 0 |
+| signoff_crossing_bank | 22:08 | 22:31 | 23 | 0 |
+| signoff_gulch_idb, held until release 2.0's top run had ended (22:33) | 22:31 | 23:36 | 66 | 0 |
+| flat-timing | 23:36 | 23:40 | 4 | 0 |
+| signoff_crossing_bank --release, beside the top's run | 22:31 | 22:53 | 22 | 0 |
+| signoff_gulch_idb --release | 23:37 | under way | | |
 
-Changes from release 1.3 (runs r21 and r22):
-- clk_a moves from 909 to 833 ps in both levels' functional constraints; the
-  crossing bounds follow it, and the bank's corridor gets 633 ps of each
-  clk_a port path beside its 200 ps share. Goals: period_ns at most 0.833,
-  cell area at most release 1.2's, the A side's first burst at least
-  152.0 Gb/s at the bench's 833 ps, cell bars at release 1.2's counts.
-- No RTL change: run r21 read every path class of both levels at 909 and
-  833 ps, and none fails after the tree's repair (runs/r21_speed_grade_833.rst).
-- The top's ECO repairs slew and load inside its recovery and repeats the
-  repair after the recovery up to three times on new extraction (run r21 left
-  one slew 2.4 ps over the limit; r22 needed three rounds).
-- The bank's ECO, the hand-off SPEF of both levels and the timing behind both
-  levels' Liberty views now come from OpenROAD's extraction with the
-  platform's via resistance, and the bank's views carry setup and hold arcs on
-  its scan inputs (integration notes, section 10).
-- The cover of mutant 98's flush assumptions runs with the clocks at the
-  release ratio and finishes in about 3.3 minutes (tests/formal/README.rst).
-- `make signoff` runs both sign-off runs beside the own checks and writes
-  each phase's times; `make path-classes` gives slack by path class.
+Phase times of release 2.0's `make signoff` (run r24, fresh clone of 190f162,
+the same machine and settings):
 
-## Targets and results
+| Phase | Start (UTC) | End | Minutes | Exit |
+| --- | --- | --- | --- | --- |
+| layouts | 19:15 | 19:25 | 10 | 0 |
+| check-cells | 19:25 | 19:25 | 0 | 0 |
+| views-check | 19:25 | 19:26 | 1 | 0 |
+| scan-check | 19:26 | 19:26 | 0 | 0 |
+| x-check | 19:26 | 19:26 | 0 | 0 |
+| checks-bad | 19:26 | 19:27 | 1 | 0 |
+| formal-mutant98 | 19:27 | 19:29 | 3 | 0 |
+| formal-mutant98-bad | 19:29 | 19:31 | 1 | 0 |
+| saturation-bench | 19:31 | 19:31 | 0 | 0 |
+| saturation-bench-bad | 19:31 | 19:31 | 0 | 0 |
+| saturation-bench-mutant | 19:31 | 19:31 | 0 | 0 |
+| cell-bars | 19:31 | 19:31 | 0 | 0 |
+| cell-bars-bad | 19:31 | 19:31 | 0 | 0 |
+| signoff_crossing_bank | 19:25 | 19:44 | 20 | 0 |
+| formal-mutant98-assumptions | 19:31 | 19:45 | 14 | 0 |
+| formal-mutant98-assumptions-bad | 19:45 | 19:47 | 3 | 0 |
+| formal-mutant98-assumptions-counts | 19:47 | 20:19 | 31 | 2 |
+| signoff_gulch_idb | 19:44 | 20:47 | 62 | 0 |
+| flat-timing | 20:47 | 20:50 | 4 | 0 |
+
+Changes in release 2.1 (runs r23 and r24):
+- `make VARIANT=vertical` builds the derivative into build/vertical from the
+  same scripts. Its settings lie in flow/vertical (outline, buffer
+  arrangement, pin clusters and regions, corridor, M9 offsets) and its own
+  scripts are the bank's pins and the top's floorplan; the strip's scripts
+  take the differences from settings, so its layout is unchanged.
+- Sign-off configurations of the derivative's levels
+  (signoff/crossing_bank_vertical.toml, signoff/gulch_idb_vertical.toml)
+  include the same locked limits and common settings as the strip's, with
+  release 2.0's goals.
+- The floorplan check takes its targets from one file per outline, with a bad
+  case of the derivative's DEF against the strip's targets; `make
+  grt-overflow` holds the derivative's global route to no overflow; `make
+  layout-digests` gives the digests of both levels' layouts.
+- `make signoff` starts a level's sign-off run only after the bank's whole run
+  has passed on the same GDS; the derivative's runs the checks of its layout
+  (its RTL checks are the strip's).
+- CI also takes the derivative's bank through global placement with its
+  floorplan and early sign-off checks.
+- The plan's section 12 derives the derivative's floorplan, and the design
+  review's section 4 lists its review (findings V1 to V13).
+- The router's lower slack on the strip's top comes from about 9% more wire
+  capacitance in its extraction, not from vias read as shorts (run r22,
+  section 3.1).
+
+## Targets and results, release 2.0 strip
 
 The table compares each target of the requirements with its measured figure
-in run r22. Slack is sign-off's, at every mode and corner with the 5% derates
+in run r22 (the strip's layout of release 2.1 is the same, run r24). Slack is sign-off's, at every mode and corner with the 5% derates
 and the specification's uncertainty. The buffer macro has a typical-only view,
 so figures through it are estimates.
 
@@ -162,41 +202,112 @@ on it. Egress reads +10.3 ps on sign-off's extraction (run r22, section 3.1).
 | gulch_idb | register ring | 453.2 ps | 415.7 ps |
 | gulch_idb | other | 51.6 ps | 42.9 ps |
 
+## Vertical derivative
+
+![Routed top level of the vertical derivative: banks in one column, the path tables beside the corridors at the center, and the center enlarged](runs/gulch_idb_vertical_routed.png)
+
+The derivative's floorplan is derived in the plan's section 12 and was
+reviewed in the design review's section 4. The bank keeps its core of 64.80 x
+129.60 um with its two pairs of buffer memories stacked across it at the south
+end and its pin clusters on the west (clk_a) and east (clk_b) edges. The top
+places the banks in one column with 8.64 um channels, banks 2 and 3 mirrored
+north to south, the path tables beside the corridors at the center, domain A's
+pins on the west edge, domain B's on the east edge, and the ring, scan and
+clk_cfg pins at the south end of the west corridor (run r23). The following
+table compares each target with its figure in run r24.
+
+| Target | Requirement | Vertical derivative | Run |
+| --- | --- | --- | --- |
+| Top outline | 1:8, at most 99,200 um2 | 111.24 x 889.92 um, 98,994.7 um2 | r24 |
+| Partition | about 1:2 at 53%, at most 8,850 um2 | 66.96 x 131.76 um die, 64.80 x 129.60 um core, 8,822.6 um2 | r24 |
+| Pin sides | A west, B east, ring, scan and clk_cfg south | floorplan check passes at both levels | r24 |
+| Channels between partitions | at most 12 um | 8.640 um (banks 0-1), 8.640 um (banks 2-3) | r24 |
+| Layers | banks M1-M6, top M1-M7, M8-M9 power | routing check passes at both levels | r24 |
+| Setup, clk_a 833 ps, SS with OCV | no violation | bank +22.2 ps, top +10.9 ps; flat +10.4 ps (func), +167.5 ps (shift) | r24 |
+| Hold at SS and FF | no violation | bank +5.7 ps, top +8.9 ps; flat +7.1 ps | r24 |
+| Static IR drop | 2.5% top, 0.5% bank | top 0.94%, bank 0.41% | r24 |
+| Cell area | top at most 8,406.7, bank at most 3,360.0 um2 | 7,898.7 and 3,265.9 um2 | r24 |
+| Placed and routed cells | at most 117,426 and 130,712 | 111,279 and 124,777 | r24 |
+| Throughput | 120 Gb/s each way, A burst at least 152.0 Gb/s | 128.00, 128.13, 153.66 Gb/s | r24 |
+| Global route before detailed routing | no overflow at either level | bank none; top none by the project's count, one edge at 29 of 29 tracks by the router's (r23) | r23, r24 |
+| Approved list and SLVT share | 0 banned, at most 32% | 0 banned; bank 7.4%, top 0.4% | r24 |
+| Scan | every chain shifts | 11 chains, longest 3,135 flops | r24 |
+| DRC and LVS | clean | pass at both levels | r24 |
+
+Release 2.0 beside the derivative (run r24, section 4, which also gives the
+slack by path class of both levels):
+
+| Figure | Release 2.0, strip | Vertical derivative |
+| --- | --- | --- |
+| Setup, bank / top | +11.7 / +10.2 ps | +22.2 / +10.9 ps |
+| Hold, bank / top | +8.3 / +7.1 ps | +5.7 / +8.9 ps |
+| Flat, func setup / hold | +9.6 / +7.1 ps | +10.4 / +7.1 ps |
+| Flat, shift setup / hold | +211.5 / +10.2 ps | +167.5 / +7.1 ps |
+| Cell area, bank / top | 3,284.8 / 7,831.8 um2 | 3,265.9 / 7,898.7 um2 |
+| Placed cells, banks and top | 110,557 | 111,279 |
+| Routed cells, banks and top | 124,424 | 124,777 |
+| Power, workload, TT, the bridge / a bank | 213.55 / 44.34 mW | 214.70 / 44.50 mW |
+| Static IR drop, top / bank | 2.20% / 0.40% | 0.94% / 0.41% |
+| SLVT share, bank / top | 3.3% / 0.5% | 7.4% / 0.4% |
+| Global route of the top, edges over (first / final) | 49 / 45 | 0 / 0 by the project's count (the router: 1 at 29 of 29 tracks) |
+| Bank global route | no overflow | no overflow |
+| Repeaters on the buses to the banks | 7,675 | 8,243 |
+| Worst routed class, top (write bus to the banks) | +10.5 ps | +11.1 ps |
+| Worst routed class, bank (inputs to registers) | +10.3 ps | +23.5 ps |
+
 ## What is closed and what is open
 
-Closed: the specification and its review table, the protocol models, the RTL
-of both levels (release 1.3's, unchanged) and the testbench (held by the
-specification's lock), the approved cell list and the cell-use report,
-constraints for both modes with clk_a at 833 ps, synthesis, the layout of
-both levels to GDS with scan, clock trees, routing and the scripted ECO stage
-with the top's recovery, the hand-off views of both levels (`make views`, read
-back by `make views-check`, now on OpenROAD's extraction and with the bank's
-scan arcs), the whole sign-off of both levels at 833 ps (SIGNOFF PASS, run
-r22) with every goal of release 2.0 that sign-off measures, both levels under
-the release bars (SIGNOFF PASS, 29 checks at the bank and 30 at the top), and the project's own checks on the same
+Closed, release 2.0 strip: the specification and its review table, the
+protocol models, the RTL of both levels (release 1.3's, unchanged) and the
+testbench (held by the specification's lock), the approved cell list and the
+cell-use report, constraints for both modes with clk_a at 833 ps, synthesis,
+the layout of both levels to GDS with scan, clock trees, routing and the
+scripted ECO stage with the top's recovery, the hand-off views of both levels,
+the whole sign-off of both levels at 833 ps (SIGNOFF PASS, runs r22 and r24)
+with every goal of release 2.0 that sign-off measures, both levels under the
+release bars (SIGNOFF PASS, run r22), and the project's own checks on the same
 layouts: flat timing of both levels together in both modes at SS and FF, scan
 shift through all eleven chains, the four-state check on the RTL and the
 netlists, cell use, the cell bars, the views' read-back with the GDS, the
 saturation bench with its two bad cases, the formal check of mutant 98, and
-the first of its flush assumptions with the cover of both (now about 3
-minutes). The records are runs/r21_speed_grade_833.rst and
-runs/r22_release_2_0.rst.
+the first of its flush assumptions with the cover of both. Its layout at
+release 2.1 has the digests of e6ba2a1's (run r24, section 2).
+
+Closed, vertical derivative: the plan of its floorplan and its review, the
+layout of both levels to GDS from the same scripts with the derivative's
+settings, the hand-off views of both levels from its layouts, its whole
+sign-off at both levels (SIGNOFF PASS, run r24) with every goal of release 2.0
+that sign-off measures, the bank under the release bars, and the own checks
+of its layout: the floorplan check with its bad case, the global route
+check with its bad case, flat timing in both modes at SS and FF, scan shift
+through all eleven chains, the four-state check on its netlists, cell use,
+the cell bars and the views' read-back with the GDS. Its RTL checks are the
+strip's.
 
 Open:
-- `make signoff` at 7780acd exited non-zero: the counts proof below (listed),
-  flat timing started before the sign-off runs had written its inputs (the
-  ordering is fixed at a344b19; `make flat-timing` on the same build then
-  passed: setup +9.6 ps, hold +7.1 ps), and the top's sign-off run lost to the memory limit (its
-  repeat on the same build gave SIGNOFF PASS).
 - The second flush assumption of the mutant 98 miter (the peer's counts are
   zero at the end of every late flush) holds to 100 steps from power-on only;
   its unbounded run stops at its 30-minute limit
   (`make formal-mutant98-assumptions-counts` fails, listed in signoff/pending).
+  It is the same RTL check for both outlines.
+- The derivative's top under the release bars: its run was under way when
+  this text was written (run r24, section 3).
 - Sign-off takes one list of open items. The specification's lock holds
   tb/pending with a single row for a change under way, and a project may drop
   that list and keep its own in signoff/pending (`signoff lock` passes).
 
 Known weaknesses:
+- The derivative's design review ran beside its first layouts rather than
+  before them (run r23), and its routing, timing and IR cases were estimates
+  until the layout decided them.
+- After the global route's repairs the router counts one gcell edge of the
+  derivative's top over its adjusted capacity (29 tracks used of 29, by the AB
+  table's pin edge), where the project's whole-track count finds none and
+  `make grt-overflow` passes (run r23).
+- Release 2.0's `make signoff` of d44a560 was stopped at 21:28 by a command
+  meant for another build; its last own checks were run afterwards on the same
+  build (run r24, section 1). The complete run of 190f162, with the same
+  layout, stands beside it.
 - The recovery spends the top's setup slack down to the 10 ps margin, and at
   833 ps the reroute after it cost the write bus up to 80 ps; three repair
   rounds were needed to win it back (run r22). The top signs off at +10.2 ps
@@ -230,18 +341,25 @@ tools, which tools/README.rst names with their versions and steps.
 The test command is `bash .ci/run`. It runs `make ci`: the cell-list checks,
 the bench with coverage and mutants at both levels, synthesis, the bank
 through global placement with the floorplan and early sign-off checks of both
-levels, and equivalence of the placed bank netlist. It ends with a passed and
-failed count. On commit 7780acd, in a fresh clone with an empty HOME, it
-passed 6 of 6 steps in 22 minutes while release 2.0's layout and sign-off runs
-shared the machine.
+levels, equivalence of the placed bank netlist, and beside them the vertical
+derivative's bank through global placement with its floorplan and early
+sign-off checks (`make VARIANT=vertical ci-place-bank`). The derivative's top,
+its floorplan check's bad case and its global route check run in its `make
+signoff`. CI ends with a passed and failed count. On commit d7170f6, in a
+fresh clone with an empty HOME, it passed 7 of 7 steps in 12.6 minutes.
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the whole sign-off run of each level in the background beside the project's
 own checks, the top's only after the bank's has passed on the same GDS, then
 flat timing on both runs' results, and fails when any of them fails. build/signoff/phases.txt gives each phase's times. `make signoff
-SIGNOFF_FLAGS=--release` applies the release bars. Two top-level sign-off
-runs at once need more than the machine's 47 GB: run r22 lost one to the
-kernel's memory limit. A stage is redone when the
+SIGNOFF_FLAGS=--release` applies the release bars. `make VARIANT=vertical
+signoff` does the same for the derivative in build/vertical, with its
+layout's own checks (floorplan, global route overflow, views, scan,
+four-state, cell bars and flat timing); its RTL checks are the strip's. Two
+top-level sign-off runs at once need more than the machine's 47 GB (run r22
+lost one to the kernel's memory limit), so the two outlines' runs go one
+after the other. `make layout-digests` writes the digests of both levels'
+final DEF and GDS. A stage is redone when the
 content of one of its inputs changes, not its date; the stamps are keyed by
 paths relative to the project or the build folder, so a checkout elsewhere
 that uses the same build folder redoes only what changed.
