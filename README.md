@@ -389,7 +389,7 @@ runs/signoff.csv holds the figures that the sign-off command writes with
 | designs/ | design descriptions of both levels for sign-off |
 | model/ | Murphi models of the credit protocol and the check pipeline |
 | constraints/ | SDC of both levels in func and shift modes |
-| flow/ | floorplan, pins, grid, scan, placement, clock tree, ECO and report scripts of both levels |
+| flow/ | floorplan, pins, grid, scan, placement, clock tree, ECO and report scripts of both levels; flow/vertical holds the derivative's settings and its own floorplan and pin scripts |
 | scripts/ | cell list, memory views, cell use, floorplan check, pictures, CI |
 | tools/ | set-up of the team's synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations and the specification's limits |
