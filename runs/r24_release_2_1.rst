@@ -132,7 +132,8 @@ derivative's top settings and documents only; the layout's inputs are
 otherwise the same, and the comment changes no result.
 
 Under the release bars: SIGNOFF PASS at the bank (29 checks, record 18 of
-18, 22:31 to 22:53); the top's run began at 23:37, after the whole runs.
+18, 22:31 to 22:53) and at the top (30 checks, record 18 of 18, 23:37 to
+00:13, at 8 jobs after the whole runs).
 
 4 Release 2.0 beside the derivative
 ===================================
@@ -213,8 +214,6 @@ runs.
 5 Open
 ======
 
-- The derivative's top under the release bars was under way when this record
-  was written.
 - The counts proof of mutant 98 stays listed (signoff/pending); at d44a560 it
   ran 22:57 to 23:28 and stopped at its limit, as in run r22.
 - After the global route's repairs the router counts one gcell edge of the

@@ -42,8 +42,7 @@ budgets.
   but the views' bad-case check, whose stale-bank case drew the strip's
   outline; fixed at d7170f6 and eac5fe9 and passed on the same build. Under
   the release bars the bank gave SIGNOFF PASS (29 checks, record 18 of 18);
-  the top's run under the release bars was under way when this text was
-  written. The later commits change that case and comments only (run r24,
+  the top gave SIGNOFF PASS (30 checks, record 18 of 18). The later commits change that case and comments only (run r24,
   section 3).
 
 The sign-off command is a tool the project needs; tools/ names the other tools
@@ -72,7 +71,7 @@ the own checks):
 | signoff_gulch_idb, held until release 2.0's top run had ended (22:33) | 22:31 | 23:36 | 66 | 0 |
 | flat-timing | 23:36 | 23:40 | 4 | 0 |
 | signoff_crossing_bank --release, beside the top's run | 22:31 | 22:53 | 22 | 0 |
-| signoff_gulch_idb --release | 23:37 | under way | | |
+| signoff_gulch_idb --release | 23:37 | 00:13 | 36 | 0 |
 
 Phase times of release 2.0's `make signoff` (run r24, fresh clone of 190f162,
 the same machine and settings):
@@ -277,7 +276,8 @@ Closed, vertical derivative: the plan of its floorplan and its review, the
 layout of both levels to GDS from the same scripts with the derivative's
 settings, the hand-off views of both levels from its layouts, its whole
 sign-off at both levels (SIGNOFF PASS, run r24) with every goal of release 2.0
-that sign-off measures, the bank under the release bars, and the own checks
+that sign-off measures, both levels under the release bars (SIGNOFF PASS, 29
+checks at the bank and 30 at the top), and the own checks
 of its layout: the floorplan check with its bad case, the global route
 check with its bad case, flat timing in both modes at SS and FF, scan shift
 through all eleven chains, the four-state check on its netlists, cell use,
@@ -290,8 +290,6 @@ Open:
   its unbounded run stops at its 30-minute limit
   (`make formal-mutant98-assumptions-counts` fails, listed in signoff/pending).
   It is the same RTL check for both outlines.
-- The derivative's top under the release bars: its run was under way when
-  this text was written (run r24, section 3).
 - Sign-off takes one list of open items. The specification's lock holds
   tb/pending with a single row for a change under way, and a project may drop
   that list and keep its own in signoff/pending (`signoff lock` passes).
