@@ -150,7 +150,7 @@ The following table lists the findings of both reviews.
      - The aggregate give-back was stated as three clk_a cycles after the take,
        shorter than the stage list gives.
      - minor
-     - The window is derived from the stage list (six clk_a cycles).
+     - The window is derived from the stage list (seven clk_a cycles).
      - model check_pipeline and its variant EARLY_GIVEBACK. The bench test of the
        window is M7.
    * - B5

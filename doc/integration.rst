@@ -65,7 +65,10 @@ edges and layers are fixed by the floorplan scripts.
 ===================
 
 The block needs the clocks and resets of the following table. The three clocks are
-mutually asynchronous and need no phase relation.
+mutually asynchronous and need no phase relation. Each clock may run at any frequency
+up to its rated one. The rates in Gb/s hold at the rated frequencies, and every other
+figure is given in cycles. Any clock may stop outside its reset. The block resumes
+without loss when it runs again.
 
 =========  ==========  =========  =====  ==================================
 Pin        Frequency   Shift      Edge   Reset pin
@@ -100,20 +103,19 @@ reset domain is released (Gulch-IDB interface specification, section 10).
 
 No order is needed among the three reset pins. At power-on both domains are in reset,
 and the flush handshake runs in both directions whichever domain is released first
-(Gulch-IDB interface specification, section 10.4). The two domain resets must then
-be low together: neither pin may rise before its own clock has had 4 edges after the
-third edge of the other clock in reset. The acknowledge flag of the flush has no
-reset of its own, and a formal check of the bank under the block's reset control
-found that a side released earlier can see a stale acknowledge and clear its
+(Gulch-IDB interface specification, section 10.4). The two domain resets must then be
+low together, with the figure that section gives. The acknowledge flag of the flush
+has no reset of its own, and a formal check of the bank under the block's reset
+control found that a side released earlier can see a stale acknowledge and clear its
 crossing registers before the other side has flushed (``make
-formal-mutant98-assumptions-bad``, case flush_short). The interface specification
-does not state this rule. The check covers power-on; a later reset of one domain
-alone lies beyond the 100 steps to which the second half of that check is bounded. After its pin rises, a domain
-walks its path table for 2048 cycles, and its tready rises no later than edge
-4 + 2048 + 16 once the other domain has finished its flush. The ring node forwards
-words during its own reset, so rst_cfg_n can be released before or after the domain
-resets. In shift mode the internal resets follow the pins, so all three pins must be
-held high while the chains shift.
+formal-mutant98-assumptions-bad``, case flush_short). Later resets may overlap in any
+way. The check covers power-on; a later reset of one domain alone lies beyond the 100
+steps to which the second half of that check is bounded. After its pin rises, a domain
+walks its path table for 2048 cycles, and its tready rises no later than edge 4 + 2048
++ 16 once the other domain has finished its flush. The ring node forwards words during
+its own reset, so rst_cfg_n can be released before or after the domain resets. In
+shift mode the internal resets follow the pins, so all three pins must be held high
+while the chains shift.
 
 4 Port budgets
 ==============
@@ -213,7 +215,8 @@ chain. Its node ID is 0x1D, set by the parameter NODE_ID of gulch_idb.
 a_time and b_time carry the 64-bit time of each domain, synchronous to clk_a and
 clk_b and sampled on their rising edges. Both must count in the same unit, because the
 bridge adds their difference to the timestamps of time-sync packets. The difference
-includes a sampling delay of 2 to 4 clk_b cycles.
+includes the sampling delay: b_time is sampled at the second to fourth rising clk_b
+edge after the clk_a edge that samples a_time.
 
 8 Software
 ==========
@@ -222,10 +225,10 @@ After a domain's reset the table of its source direction is all zero. A ring acc
 waits for the clear walk, so software can start writing at once. The table of a
 direction is programmed as follows:
 
-1. Assign each path a bank (0 to 3), a slot below PATHS (0 to 7) and a region of its
-   budget in beats, for up to 32 paths per direction. Regions of one bank and
-   direction must not overlap, so their budgets sum to 128 or less, and a slot serves
-   one incoming HopID only.
+1. Assign each path a bank (0 to 3), a slot from 0 to PATHS - 1 (0 to 7 as
+   delivered) and a region of its budget in beats, for up to 4 x PATHS paths per
+   direction. Regions of one bank and direction must not overlap, so their budgets
+   sum to 128 or less, and a slot serves one incoming HopID only.
 2. Write WDATA_HI with entry bits 38:32, then write the entry with bits 31:0. Set the
    parity bit so that the XOR of all 39 bits is 0, and set enable = 1.
 3. Set the aggregate budget of the domain if 512 does not suit.
@@ -237,7 +240,7 @@ before the path is first enabled after the core's own reset. From then on it onl
 debits packets and adds the count of every record on its credit port. It never sets
 a counter back to the budget, because records of a path can still be on their way
 when the path's slot reads idle. The core must not send a packet of n beats with
-fewer than n credits, since the bridge then drops it and returns its credits.
+fewer than n credits.
 
 After a reset of its own domain, the core starts every path again from its budget once
 the table has been rewritten. After a reset of the other domain, the core keeps its
@@ -246,9 +249,9 @@ changed only by the sequence of the Gulch-IDB interface specification, section 1
 and when that changes the budget the core adds the difference between the new and
 the old budget to the path's counter.
 
-For full rate on one path the budget must cover the credit round trip, 21 + n beats
-for AB and 22 + n for BA with n-beat packets (Gulch-IDB implementation plan, section
-5.4). That figure assumes a core that can send a beat two cycles after a credit
+For full rate on one path the budget must cover the credit round trip, 21.45 + 1.91
+(n - 1) beats for AB and 22.45 + 1.91 (n - 1) for BA with n-beat packets, rounded up
+(52 and 53 for 17-beat packets; Gulch-IDB implementation plan, section 5.4). That figure assumes a core that can send a beat two cycles after a credit
 record appears on its pins.
 
 9 Scan

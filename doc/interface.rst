@@ -7,11 +7,13 @@ Gulch-IDB interface specification
 
 Gulch-IDB is the inter-domain bridge of a USB4 host router. It carries tunneled
 transport packets between the router cores of two clock domains, domain A on clk_a
-(1.2 GHz from release 2.0, 1.1 GHz before) and domain B on clk_b (1.0 GHz). A register ring node on clk_cfg (200 MHz)
-configures it. The three clocks are mutually asynchronous. Each direction, AB from
-core A to core B and BA from core B to core A, has its own ingress, path table,
-buffers, egress and credit return. This document describes AB where the two
-directions are alike, and BA is obtained by exchanging A and B.
+(1.2 GHz from release 2.0, 1.1 GHz before) and domain B on clk_b (1.0 GHz). A register
+ring node on clk_cfg (200 MHz) configures it. The three clocks are mutually
+asynchronous. Each clock may run at any frequency up to its rated one. The rates in
+Gb/s hold at the rated frequencies, and every other figure is given in cycles. Each
+direction, AB from core A to core B and BA from core B to core A, has its own ingress,
+path table, buffers, egress and credit return. This document describes AB where the
+two directions are alike, and BA is obtained by exchanging A and B.
 
 A packet enters on the source core's AXI4-Stream, has its header checked and is
 looked up by its 11-bit HopID in the path table of its direction. An accepted packet
@@ -23,9 +25,9 @@ path, and the bridge returns the credits on a credit port as the destination rea
 the buffer, or at once when it drops a packet.
 
 Every stream port carries one 128-bit beat per cycle of its clock, which is
-140.8 Gb/s on the A side and 128 Gb/s on the B side. The bridge is built with PATHS =
-8 path slots per bank and direction, so each direction has 32 slots and carries up to
-32 paths at a time. The node ID on the ring is 0x1D.
+140.8 Gb/s on the A side and 128 Gb/s on the B side. The bridge is built with PATHS
+path slots per bank and direction (8 to 24, 8 as delivered), so each direction carries
+up to 4 x PATHS paths at a time, 32 as delivered. The node ID on the ring is 0x1D.
 Timing of the paths through the buffer memories rests on a typical-only memory view
 derated by 10%, so the clock rates are met on estimates for those paths.
 
@@ -156,7 +158,7 @@ Field          Bits      Meaning
 =============  ========  ==================================================
 out_hopid      [10:0]    HopID written into the header on egress
 bank           [12:11]   crossing bank 0 to 3
-slot           [17:13]   path slot in the bank, valid from 0 to 7
+slot           [17:13]   path slot in the bank, valid from 0 to PATHS - 1
 budget         [25:18]   path credit budget in beats, 0 to 128
 base           [32:26]   first beat address of the region
 enable         [33]      path enabled
@@ -168,7 +170,7 @@ reserved       [38:36]   stored and read back as written
 Each bank holds a buffer of 128 beats per direction. The region of a slot is the beat
 addresses (base + k) mod 128 for k = 0 to budget - 1. Software keeps the regions of
 one bank and direction disjoint, so their budgets sum to 128 or less, and at most
-seven of the eight slots of a bank and direction can hold a 17-beat packet. A ring
+seven slots of a bank and direction can hold a 17-beat packet. A ring
 write of an entry with a budget above 128 is refused (section 9.2). The bridge stores
 the parity bit as written and does not correct it, so a wrong parity bit written over
 the ring produces parity drops.
@@ -247,9 +249,9 @@ the count.
 
 A record is given back to the aggregate count when it enters the top's record
 buffer, not when it leaves on a_crd. The credits of a packet that the bank drops
-therefore return to the count six clk_a cycles after they were added when the bank's
+therefore return to the count seven clk_a cycles after they were added when the bank's
 record path is free, and later when records are queued there (Gulch-IDB
-implementation plan, section 5.5). The aggregate checks at the six clk_a edges that
+implementation plan, section 5.5). The aggregate checks at the seven clk_a edges that
 follow the addition still see the credits as held. A packet checked in that window
 can be dropped for the aggregate although it would pass once the credits are given
 back.
@@ -318,12 +320,12 @@ round trip. The following table gives the budgets derived in the Gulch-IDB
 implementation plan, section 5.4, for a source core that can send a beat on a credit
 two cycles after the record appears on its crd pins.
 
-=========  =====================  ======================
-Direction  One-beat packets       n-beat packets
-=========  =====================  ======================
-AB         22                     21 + n
-BA         23                     22 + n
-=========  =====================  ======================
+=========  ========  ======================================  =========
+Direction  One beat  n beats                                 17 beats
+=========  ========  ======================================  =========
+AB         22        21.45 + 1.91 (n - 1), rounded up        52
+BA         23        22.45 + 1.91 (n - 1), rounded up        53
+=========  ========  ======================================  =========
 
 7 Egress
 ========
@@ -349,7 +351,8 @@ of time-sync packets (section 3.4).
 =============
 
 A ring write to TIME_SNAP starts a snapshot. Domain A samples a_time into snap_a,
-then domain B samples b_time into snap_b, 2 to 4 clk_b cycles after the A sample.
+then domain B samples b_time into snap_b at the second to fourth rising clk_b edge
+after the clk_a edge that samples a_time.
 Domain B computes snap_b - snap_a (B minus A) for the AB egress, and domain A
 computes snap_a - snap_b (A minus B) for the BA egress, both modulo 2^64. The offsets
 include the sampling delay between the two samples. STATUS.busy is 1 from the write
@@ -390,9 +393,10 @@ the register value.
 
 Local registers are read and written within the frame. A remote register lies in
 domain A or B and is reached through a handshake. A remote read passes its data word
-unchanged and starts the access, and the result is read later from RDATA and
-RDATA_HI once STATUS.done is 1. A write takes the data word, and a table write takes
-bits 38:32 from WDATA_HI. The bits of STATUS are listed in the following table.
+unchanged and starts the access, and the result is read later from RDATA and RDATA_HI
+once STATUS.done is 1. A write takes the data word, and a table write takes bits 38:32
+from WDATA_HI as it stands when its data word arrives. The bits of STATUS are listed
+in the following table.
 
 =====  ========  ==================================================================
 Bit    Name      Meaning
@@ -407,21 +411,23 @@ Writing 1 to bits 1 to 3 clears them. A remote access ends with busy = 0 and don
 1, and a failed one also sets error. Local reads and writes are allowed while busy.
 The following are refused and set error without starting an access: an undecoded
 address, a write to a read-only register (local or remote), a read of TIME_SNAP, a
-slot status address with a slot of 8 or more, and a table write with a budget above
-128. A refused local access leaves the register unchanged, and a refused read passes
-its data word unchanged. A remote access to a domain in reset fails with error. One to
-a domain in its clear walk waits until the walk ends and is then performed. RDATA and
-RDATA_HI are unchanged by a failed read.
+slot status address with a slot of PATHS or more, and a table write with a budget
+above 128. A refusal sets error. Whether it also sets done is free. A refused local
+access leaves the register unchanged, and a refused read passes its data word
+unchanged. A remote access to a domain in reset fails with error, as does one whose
+data word arrives within three clk_cfg cycles after the domain's reset pin rises. A
+later one waits until the domain's clear walk ends and is then performed. Only a
+successful remote read changes RDATA and RDATA_HI.
 
 9.3 Address map
 ---------------
 
 The registers are listed in the following table. The remote registers of domain B lie
 at the domain A address plus 0x4000. Unused bits read as 0. Here k is the bank (0 to
-3), s the slot (0 to 7) and h the HopID (0 to 2047). The status registers of bank k
-therefore lie at 0x4900 + 32k to 0x4907 + 32k and 0x4A00 + 32k to 0x4A07 + 32k, and
-the addresses from 0x4908 + 32k to 0x491F + 32k and from 0x4A08 + 32k to 0x4A1F + 32k
-are refused.
+3), s the slot (0 to PATHS - 1) and h the HopID (0 to 2047). The status registers of
+bank k therefore lie at 0x4900 + 32k to 0x4900 + 32k + PATHS - 1 and 0x4A00 + 32k to
+0x4A00 + 32k + PATHS - 1, and the addresses with a slot of PATHS or more, up to 0x491F
++ 32k and 0x4A1F + 32k, are refused.
 
 =================  =================  =============  ===========================================
 Address            Domain B address   Access         Register
@@ -520,11 +526,12 @@ at once. Y then flushes in four steps.
 4. Once the started packet has left y_tx and every record of step 3 has been sent,
    Y clears its side of every crossing register and acknowledges.
 
-y_rx_tready falls no later than 4 cycles of X plus 4 cycles of Y after rst_x_n is
-seen low. After step 4, y_tx_tvalid and y_crd_valid stay 0 until Y resumes. The
-length of the flush depends on y_tx_tready in step 2 and on the number of records in
-step 3, one per cycle at most. Y's ingress stays stalled for as long as X is held in
-reset.
+y_rx_tready falls no later than 4 cycles of X plus 4 cycles of Y after the later of
+rst_x_n seen low and Y's resume from the previous handshake. y_tx starts no packet
+later than one cycle of Y after that bound. After step 4, y_tx_tvalid and y_crd_valid
+stay 0 until Y resumes. The length of the flush depends on y_tx_tready in step 2 and
+on the number of records in step 3, one per cycle at most. Y's ingress stays stalled
+for as long as X is held in reset.
 
 10.4 Flush handshake
 --------------------
@@ -560,22 +567,28 @@ A second reset of X before the handshake ends restarts it, and Y repeats the flu
 which finds nothing left to return. A reset of Y during its own flush puts both
 domains in reset, which is handled as at power-on. No credit is returned twice.
 
-At power-on both domains are in reset. The handshake runs in both directions, every
-crossing register is cleared and both tables are walked. Each domain's ports stay
-quiet until both handshakes have ended, and the ingress also waits for its walk.
+At power-on both domains are in reset, and the two domain resets must be low together:
+neither pin may rise before its own clock has had 4 edges after the third edge of the
+other clock in reset, because the acknowledge flags have no reset and are unknown only
+at power-on. Later resets may overlap in any way. The handshake runs in both
+directions, every crossing register is cleared and both tables are walked. Each
+domain's ports stay quiet until both handshakes have ended, and the ingress also waits
+for its walk.
 
 10.5 Reset of clk_cfg
 ---------------------
 
 The ring node forwards every word during its reset and after it, because its
 forwarding registers have no reset. In reset it takes no access and replaces no data
-word, and it decodes again from the next word with ring_in_first = 1 after the reset
-ends. STATUS bits 1 to 3, RDATA, RDATA_HI and WDATA_HI reset to 0. A remote access in
-flight at the reset is either completed whole in its domain or not performed, and a
-time snapshot updates both offsets or neither. Its read result is discarded and it
-sets no STATUS bit. The node shows busy until the domain's acknowledge of that access
-has fallen, and a remote command received before then is ignored with overrun. The
-streams and credit ports are unaffected.
+word. The edges of section 10.1 apply to rst_cfg_n and clk_cfg: no word sampled at
+edge 3 or later after the pin falls is taken, and decoding starts with the first word
+with ring_in_first = 1 after edge 4 of the rise. STATUS bits 1 to 3, RDATA, RDATA_HI
+and WDATA_HI reset to 0. A remote access in flight at the reset is either completed
+whole in its domain or not performed, and a time snapshot updates both offsets or
+neither. Its read result is discarded and it sets no STATUS bit. The node shows busy
+until the domain's acknowledge of that access has fallen, and a remote command
+received before then is ignored with overrun. The streams and credit ports are
+unaffected.
 
 11 Reconfiguration of a path
 ============================
@@ -626,7 +639,8 @@ or resource.
        STATUS.error. A write may or may not reach the table, but the walk after the
        reset clears the table in either case.
    * - Remote command while busy
-     - Ignored, STATUS.overrun is set.
+     - Ignored, STATUS.overrun is set. A command that would be refused and arrives
+       while busy is not performed and sets error, overrun or both.
    * - Drop record and freed record at one merge
      - The drop record goes first. The freed credits stay pending (section 6.5).
    * - Records of several banks in one cycle
@@ -659,7 +673,7 @@ or resource.
      - Drop records take the credit port first. tready falls before a drop FIFO can
        overflow, and no record is lost (section 6.5).
    * - Aggregate give-back and a later check
-     - The check sees the credits as held for six clk_a cycles or more (section
+     - The check sees the credits as held for seven clk_a cycles or more (section
        6.3).
    * - Reset of domain A or B during a time snapshot
      - The snapshot ends with STATUS.error. The reset domain's offset is 0 and the

@@ -144,15 +144,15 @@ Edge   Stage   Level  Register loaded at the edge
 2      CK      top    entry, aggregate limit (budget minus n)
 3      AG      top    checks, aggregate count (+ n on pass), write bus register
 4      B0      bank   boundary register
-5      B1      bank   consumed count, write offset, drop FIFO entry
-6      W       bank   buffer write (macro input)
+5      B1      bank   check operands (B1 register)
+6      W       bank   consumed count, write offset, drop FIFO entry, buffer write
 7      C       bank   packet count Gray register (last beat only)
 =====  ======  =====  ======================================================
 
 The per-path loop closes in B1. The bank forms budget minus n from the B0 register in
 parallel with the read of the slot's consumed count, so the loop holds only a
 compare, an 8-bit addition of the freed beats and n, and a select. A drop decided in
-B1 enters the bank's drop FIFO at edge 5 and the bank's record register at edge 6
+B1 enters the bank's drop FIFO at edge 6 and the bank's record register at edge 7
 when that register holds a record credit. A drop decided at the top enters the top's
 drop FIFO with the packet's last beat.
 
@@ -221,7 +221,8 @@ transfer of the beat that reuses its credit. The source core is assumed to regis
 record at the edge after it appears on the crd pins and to send a beat on it at the
 following edge, a turnaround of 2 source cycles. With Ta the source period and Td the
 destination period, the round trip of a one-beat packet adds up as in the following
-table.
+table, with clk_a at 909 ps. Every part is shorter at 833 ps, so the budgets below
+hold at both periods.
 
 =======================================  =================  ============
 Part                                     Cycles             AB (ns)
@@ -235,23 +236,26 @@ total                                    17 Ta + 6 Td       21.45
 
 One path runs at one beat per clk_b cycle in both directions, because clk_b is the
 slower clock, so a beat is in flight for every nanosecond of the round trip. AB needs
-21.45 beats and BA (17 clk_b + 6 clk_a = 22.45 ns) needs 22.45 beats, rounded up to
-22 and 23. A packet of n beats is committed only after its last beat, so each beat
-waits n - 1 more cycles and the budget grows by n - 1. The budgets for full rate on
-one path are therefore 21 + n beats for AB and 22 + n for BA, 38 and 39 for 17-beat
-packets. Three such paths fit in the 128 beats of one bank and direction. No bench
-run measures the rate of one path at these budgets yet (planned).
+21.45 beats and BA (17 clk_b + 6 clk_a = 22.45 ns) needs 22.45 beats, rounded up to 22
+and 23. A packet of n beats is committed only after its last beat, n - 1 source cycles
+after its header, and the core gathers n credits before it sends the next packet,
+which takes n - 1 more destination cycles of reads. The round trip therefore grows by
+(n - 1)(Ta + Td), which is 1.91 (n - 1) beats at one beat per clk_b cycle in either
+direction. The budgets for full rate on one path are 21.45 + 1.91 (n - 1) beats for AB
+and 22.45 + 1.91 (n - 1) for BA, rounded up, 52 and 53 for 17-beat packets. Two such
+paths fit in the 128 beats of one bank and direction. No bench run measures the rate
+of one path at these budgets yet (planned).
 
 5.5 Aggregate give-back window
 ------------------------------
 
 A packet that passes the aggregate check adds n to the count at AG (edge 3). When the
-bank drops it, the record enters the bank's drop FIFO at edge 5, the bank's record
-register at edge 6 and the top's record buffer at edge 7. The give-back is taken
+bank drops it, the record enters the bank's drop FIFO at edge 6, the bank's record
+register at edge 7 and the top's record buffer at edge 8. The give-back is taken
 from the record as it enters the buffer, which is the point the pipeline model
 checks. The counts of the records that arrive in one cycle are summed in a register
-at edge 8, and the aggregate count falls at edge 9. The checks at edges 4 to 9
-therefore see the credits as held, a window of six clk_a cycles. The window is
+at edge 9, and the aggregate count falls at edge 10. The checks at edges 4 to 10
+therefore see the credits as held, a window of seven clk_a cycles. The window is
 longer when the bank's drop FIFO or record register is occupied or the bank has no
 record credit. A give-back before the record enters the buffer can return credits
 that the bank still holds, which is the pipeline model's EARLY_GIVEBACK
@@ -302,9 +306,9 @@ the top registers each bank's hold once, and the ingress lowers a_rx_tready whil
 hold or the top FIFO's own hold (4 or more records) is 1. For a bank FIFO the hold is
 1 at the edge E that writes its fourth record, the top's copy at E + 1, and the tready
 register loads 0 at E + 2, so the last beat is taken at E + 2. A record reaches the
-bank FIFO 5 edges after its deciding beat crosses a_rx, so the beats taken at edges
-E - 4 to E + 2 can still add records, at most 7. The FIFO then holds at most 4 + 7 =
-11 records even when none leaves. The top FIFO's hold acts on the tready register at
+bank FIFO 6 edges after its deciding beat crosses a_rx, so the beats taken at edges
+E - 5 to E + 2 can still add records, at most 8. The FIFO then holds at most 4 + 8 =
+12 records even when none leaves. The top FIFO's hold acts on the tready register at
 the next edge, and at most five more records follow (three pipeline stages, the beat
 taken at that edge and one packet cut by a flush), so it holds at most 9 records.
 Both stay below 16.

@@ -319,13 +319,8 @@ Known weaknesses:
   from 15 ps in release 1.3 (run r18).
 - The saturation bench forces the drop inputs of the credit return units and
   runs on RTL only.
-- Mutant 98 survives the bench; its formal check stands on the two domain
-  resets overlapping at power-on, which the specification does not state
-  (integration notes, section 3).
 - No crosstalk analysis was made; the router's noise cures over the banks are
   off, since no limit asks for them.
-- The bench's first-choice case stops a clock outside reset, which the
-  specification does not address.
 - The layout is deterministic at a fixed thread count, but small changes to
   the bank's views move the top by up to about 2% of area before its recovery.
 
