@@ -119,7 +119,11 @@ module gulch_idb_tb;
   wire  [31:0]  ring_out_data;
   wire  [10:0]  scan_out;
 
+`ifdef GULCH_PATHS
+  gulch_idb #(.PATHS(`GULCH_PATHS)) dut (
+`else
   gulch_idb dut (
+`endif
     .clk_a          (clk_a),
     .rst_a_n        (rst_a_n),
     .a_rx_tdata     (a_rx_tdata),
@@ -728,6 +732,7 @@ module gulch_idb_tb;
   int gen_max_beats [2];
   int gen_min_beats [2];
   int gen_bubble [2];
+  int gen_malformed_pct [2];
 
   function automatic int length_for(input int beats);
     int low;
@@ -735,6 +740,26 @@ module gulch_idb_tb;
     low  = (16 * beats - 19 < 0) ? 0 : 16 * beats - 19;
     high = (16 * beats - 4 > 255) ? 255 : 16 * beats - 4;
     return $urandom_range(high, low);
+  endfunction
+
+  // TLAST early, or TKEEP wrong on the last beat or a middle one, with the beat drawn at random
+  function automatic void malform_packet(input tb_packet packet);
+    int choice;
+    choice = (packet.n == 1) ? 0 : $urandom_range(2);
+    case (choice)
+      0: begin
+        packet.malform      = MAL_KEEP_AT;
+        packet.malform_beat = packet.n - 1;
+      end
+      1: begin
+        packet.malform      = MAL_KEEP_AT;
+        packet.malform_beat = $urandom_range(packet.n - 2);
+      end
+      default: begin
+        packet.malform      = MAL_LAST_AT;
+        packet.malform_beat = $urandom_range(packet.n - 2);
+      end
+    endcase
   endfunction
 
   // beats uniform over the range, the path drawn among those whose budget holds it
@@ -751,6 +776,7 @@ module gulch_idb_tb;
     hop = candidates[$urandom_range(candidates.size() - 1)];
     packet = model.new_packet(dir, hop, length_for(beats));
     packet.bubble_pct = gen_bubble[dir];
+    if (gen_malformed_pct[dir] != 0 && $urandom_range(99) < gen_malformed_pct[dir]) malform_packet(packet);
     return packet;
   endfunction
 
@@ -2517,6 +2543,11 @@ module gulch_idb_tb;
     check_counters("end of the drop causes");
     check_aggregate("end of the drop causes");
     counter_saturation();
+
+    // malformed packets that load an idle slot, from a new power-on
+    wait_quiet();
+    power_on();
+    load_release_cases();
     finish_run();
   endtask
 
@@ -2932,6 +2963,11 @@ module gulch_idb_tb;
     // a remote command sent in the cycle after STATUS.done is read is taken, not refused as an overrun
     ring_back_to_back();
 
+    // refused remote commands, from a new power-on
+    wait_quiet();
+    power_on();
+    remote_refusal_cases();
+
     // a little traffic so the run ends with counted packets
     setup_path(AB, 16'h040, 16'h140, 0, 0, 17, 0);
     setup_path(BA, 16'h040, 16'h140, 0, 0, 17, 0);
@@ -2991,13 +3027,392 @@ module gulch_idb_tb;
   endtask
 
   // ==========================================================================
+  // Run: malformed packets at a slot load (load_release)
+  // ==========================================================================
+
+  task automatic send_malformed(input int dir, input int hopid, input int length, input int kind, input int beat,
+                                output tb_packet packet);
+    packet = model.new_packet(dir, hopid, length);
+    packet.malform      = kind;
+    packet.malform_beat = beat;
+    model.send(packet);
+  endtask
+
+  // A good 5-beat packet leaves the slot idle with its write position 5 beats into the region. Packet M then
+  // loads the slot and is dropped at its end, and G is taken in the cycle after M's last beat.
+  task automatic load_malformed(input int dir, input int bank, input int slot, input int base, input int kind,
+                                input int beat);
+    int          hop;
+    int          eights;
+    int          total;
+    string       what;
+    string       records;
+    logic [38:0] value;
+    tb_packet    first;
+    tb_packet    bad;
+    tb_packet    good;
+    hop  = 16'h0C0 + 16'h10 * bank + slot;
+    what = $sformatf("dir %0d bank %0d slot %0d, M with %s on beat %0d", dir, bank, slot,
+                     (kind == MAL_LAST_AT) ? "TLAST" : "TKEEP wrong", beat + 1);
+    setup_path(dir, hop, 16'h5C0 + 16'h10 * bank + slot, bank, slot, 22, base);
+    send_one(dir, hop, 70, first);
+    wait_quiet();
+    reg_read(domain_base(dir) + OFS_WRITER + 16'(32 * bank + slot), value);
+    if (value !== 39'd1) model.fail($sformatf("%s: writer status 0x%0h before M, expected idle", what, value));
+
+    model.record_hop[dir] = hop;
+    model.record_log[dir].delete();
+    send_malformed(dir, hop, 113, kind, beat, bad);
+    send_one(dir, hop, 38, good);
+    wait_quiet();
+    model.record_hop[dir] = -1;
+
+    if (bad.cause != CAUSE_MALFORMED) model.fail($sformatf("%s: M not judged malformed", what));
+    if (good.t_header - bad.t_header > (bad.data.size() + 0.5) * model.period[dir])
+      model.fail($sformatf("%s: G's header %0.3f ns after M's, not directly behind M's last beat", what,
+                           good.t_header - bad.t_header));
+    if (good.t_delivered == 0) model.fail($sformatf("%s: G never delivered", what));
+    eights  = 0;
+    total   = 0;
+    records = "";
+    foreach (model.record_log[dir][index]) begin
+      total += model.record_log[dir][index];
+      if (model.record_log[dir][index] == 8) eights++;
+      records = {records, $sformatf(" %0d", model.record_log[dir][index])};
+    end
+    if (eights != 1 || total != 11)
+      model.fail($sformatf("%s: credit records%s, expected one drop record of 8 and 3 freed credits", what, records));
+    model.note($sformatf("%s: credit records%s", what, records));
+  endtask
+
+  // Packet M loads the idle slot and is cut by a reset of its destination domain. Once the reset domain has
+  // resumed and its table is written again, packets on the same path and on a path of the reset domain in the
+  // same bank must leave whole.
+  task automatic load_cut_by_flush(input int dir, input int bank, input int cut_beat);
+    int       domain;
+    int       hop;
+    int       back_hop;
+    string    what;
+    tb_packet packet;
+    domain   = 1 - dir;
+    hop      = 16'h100 + 16'h10 * bank + dir;
+    back_hop = 16'h108 + 16'h10 * bank + dir;
+    what     = $sformatf("dir %0d bank %0d slot 3, M cut after %0d beats", dir, bank, cut_beat);
+    setup_path(dir, hop, 16'h600 + 16'h10 * bank + dir, bank, 3, 22, 0);
+    setup_path(domain, back_hop, 16'h608 + 16'h10 * bank + dir, bank, 4, 22, 22);
+    send_one(dir, hop, 70, packet);
+    send_one(domain, back_hop, 70, packet);
+    wait_quiet();
+
+    send_one(dir, hop, 113, packet);
+    for (int tries = 0; tries < 2000 && !model.source_pause[dir]; tries++) begin
+      cycles(dir, 1);
+      if (model.source_busy[dir] && model.source_beat[dir] >= cut_beat) model.source_pause[dir] = 1;
+    end
+    if (!model.source_pause[dir]) model.fail($sformatf("%s: M never reached the cut", what));
+    send_one(dir, hop, 70, packet);
+    send_one(dir, hop, 113, packet);
+    send_one(dir, hop, 38, packet);
+    pulse_reset(domain, 8);
+    cycles(dir, 12);
+    model.source_pause[dir] = 0;
+    wait_resumed(domain, what);
+    setup_path(domain, back_hop, 16'h608 + 16'h10 * bank + dir, bank, 4, 22, 22);
+    send_one(domain, back_hop, 113, packet);
+    send_one(domain, back_hop, 38, packet);
+    wait_quiet();
+  endtask
+
+  // A bank left in a wrong state makes each later case wait out its time-out, so the run ends at the first error
+  task automatic end_if_failed();
+    if (model.errors != 0) finish_run();
+  endtask
+
+  task automatic load_release_cases();
+    model.source_bypass[AB] = 0;
+    model.source_bypass[BA] = 0;
+
+    // the faulty beat is the fourth, then the fifth
+    for (int dir = 0; dir < 2; dir++) begin
+      load_malformed(dir, 1, 2, 60, MAL_KEEP_AT, 3);
+      end_if_failed();
+      load_malformed(dir, 2, 5, 100, MAL_LAST_AT, 3);
+      end_if_failed();
+      load_malformed(dir, 3, 6, 10, MAL_KEEP_AT, 4);
+      end_if_failed();
+      load_malformed(dir, 0, 1, 120, MAL_LAST_AT, 4);
+      end_if_failed();
+    end
+    check_counters("after the malformed loads");
+    check_aggregate("after the malformed loads");
+
+    load_cut_by_flush(AB, 1, 1);
+    end_if_failed();
+    load_cut_by_flush(BA, 1, 5);
+    end_if_failed();
+    load_cut_by_flush(AB, 2, 5);
+    end_if_failed();
+    load_cut_by_flush(BA, 2, 1);
+    end_if_failed();
+
+    // one path a direction, a quarter of the packets malformed, the egress ready on 80% of cycles
+    for (int dir = 0; dir < 2; dir++) begin
+      setup_path(dir, 16'h1F0 + dir, 16'h7F0 + dir, 3 - 3 * dir, 4, 22, 64);
+      gen_paths[dir].delete();
+      gen_paths[dir].push_back(16'h1F0 + dir);
+      gen_min_beats[dir] = 1;
+      gen_max_beats[dir] = 17;
+      gen_malformed_pct[dir] = 25;
+      model.sink_stall_pct[dir] = 20;
+      model.source_bypass[dir] = 1;
+    end
+    gen_on[AB] = 1;
+    gen_on[BA] = 1;
+    #4000;
+    gen_on[AB] = 0;
+    gen_on[BA] = 0;
+    wait_sent(AB);
+    wait_sent(BA);
+    for (int dir = 0; dir < 2; dir++) begin
+      model.sink_stall_pct[dir] = 0;
+      gen_malformed_pct[dir] = 0;
+      model.note($sformatf("dir %0d: %0d malformed drops among %0d packets delivered", dir,
+                           model.drops_expected[dir][CAUSE_MALFORMED], model.delivered_packets[dir]));
+    end
+  endtask
+
+  task automatic run_load_release();
+    power_on();
+    load_release_cases();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: refused remote commands (remote_refusal)
+  // ==========================================================================
+
+  // A refused command, a STATUS read if asked, and a permitted read, each frame directly behind the one before.
+  // The refusal sets error without busy, and the read is then performed.
+  task automatic refusal_then_read(input bit write, input logic [15:0] address, input bit status_read,
+                                   input logic [15:0] read_address, input logic [38:0] read_value);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    int          status_index;
+    int          last_index;
+    string       what;
+    what = $sformatf("remote_refusal: %s of 0x%04h", write ? "write" : "read", address);
+    while (request_pending) @(posedge clk_cfg);
+    ring_word(1'b1, command_word(write, address));
+    ring_word(1'b0, {address, ~address});
+    if (status_read) begin
+      ring_word(1'b1, command_word(0, REG_STATUS));
+      ring_word(1'b0, 32'h0);
+      status_index = ring_sent - 1;
+    end
+    ring_word(1'b1, command_word(0, read_address));
+    ring_word(1'b0, 32'h0);
+    last_index = ring_sent - 1;
+    ring_quiet();
+    for (int wait_count = 0; wait_count < 20 && ring_returned.size() <= last_index; wait_count++) @(posedge clk_cfg);
+    if (status_read) begin
+      status = ring_returned[status_index];
+      if (status[0] !== 1'b0 || status[2] !== 1'b1)
+        model.fail($sformatf("%s: STATUS 0x%0h right after its frame, expected error without busy", what, status));
+    end
+    status_settled(what, status);
+    if (status[3:0] !== 4'b0110)
+      model.fail($sformatf("%s, then a read of 0x%04h: STATUS 0x%0h, expected 0x6 (done and error)", what,
+                           read_address, status));
+    local_read(REG_RDATA, low);
+    local_read(REG_RDATA_HI, high);
+    if ({high[6:0], low} !== read_value)
+      model.fail($sformatf("%s, then a read of 0x%04h: read returned 0x%0h, expected 0x%0h", what, read_address,
+                           {high[6:0], low}, read_value));
+    local_write(REG_STATUS, 32'hE);
+  endtask
+
+  task automatic remote_refusal_cases();
+    logic [15:0] read_only [$];
+    logic [15:0] undecoded [$];
+    logic [15:0] read_address [4];
+    logic [38:0] read_value [4];
+    int          turn;
+    int          next;
+    tb_packet    packet;
+
+    wait_resumed(0, "remote_refusal");
+    wait_resumed(1, "remote_refusal");
+
+    // a write to the aggregate count and a read of the budget directly behind it, then with a STATUS read between
+    refusal_then_read(1, domain_base(0) + OFS_AGG_COUNT, 0, domain_base(0) + OFS_AGG, 39'd512);
+    refusal_then_read(1, domain_base(0) + OFS_AGG_COUNT, 1, domain_base(0) + OFS_AGG, 39'd512);
+
+    // permitted writes and reads
+    for (int dir = 0; dir < 2; dir++) begin
+      write_entry(dir, 16'h2A5, make_entry(16'h3C3 + dir, 2, 5, 19, 77, 0, 1, 6));
+      reg_expect(domain_base(dir) + 16'h2A5, model.table_shadow[dir][16'h2A5], "table entry written");
+      set_aggregate(dir, 400 + 13 * dir);
+      reg_expect(domain_base(dir) + OFS_AGG, 39'(400 + 13 * dir), "aggregate budget written");
+      reg_expect(domain_base(dir) + OFS_AGG_COUNT, 39'd0, "aggregate count");
+      reg_expect(domain_base(dir) + OFS_WRITER, 39'd1, "writer status of bank 0 slot 0");
+      reg_expect(domain_base(dir) + OFS_READER + 16'(32 * 3 + PATHS - 1), 39'd1, "reader status of the last slot");
+      reg_expect(domain_base(dir) + OFS_OFFSET, 39'd0, "time offset [31:0]");
+      reg_expect(domain_base(dir) + OFS_OFFSET + 16'd1, 39'd0, "time offset [63:32]");
+    end
+    check_counters("drop counters after power-on");
+    read_address[0] = domain_base(0) + OFS_AGG;
+    read_value[0]   = 39'd400;
+    read_address[1] = domain_base(1) + 16'h2A5;
+    read_value[1]   = model.table_shadow[1][16'h2A5];
+    read_address[2] = domain_base(1) + OFS_AGG;
+    read_value[2]   = 39'd413;
+    read_address[3] = domain_base(0) + 16'h2A5;
+    read_value[3]   = model.table_shadow[0][16'h2A5];
+
+    // read-only registers written, and undecoded addresses read and written, in both domains
+    read_only.push_back(OFS_AGG_COUNT);
+    for (int cause = 0; cause < 7; cause++) read_only.push_back(OFS_DROPS + 16'(cause));
+    for (int bank = 0; bank < 4; bank++) begin
+      read_only.push_back(OFS_WRITER + 16'(32 * bank));
+      read_only.push_back(OFS_WRITER + 16'(32 * bank + PATHS - 1));
+      read_only.push_back(OFS_READER + 16'(32 * bank));
+      read_only.push_back(OFS_READER + 16'(32 * bank + PATHS - 1));
+    end
+    read_only.push_back(OFS_OFFSET);
+    read_only.push_back(OFS_OFFSET + 16'd1);
+    undecoded = '{16'h0802, 16'h080F, 16'h0817, 16'h081F, 16'h0980, 16'h09FF, 16'h0A80, 16'h0AFF, 16'h0B02,
+                  16'h0BFF, 16'h0C00, 16'h1000, 16'h3FFF};
+    for (int bank = 0; bank < 4; bank++) begin
+      if (PATHS < 32) undecoded.push_back(OFS_WRITER + 16'(32 * bank + PATHS));
+      undecoded.push_back(OFS_READER + 16'(32 * bank + 31));
+    end
+    turn = 0;
+    for (int domain = 0; domain < 2; domain++) begin
+      foreach (read_only[index]) begin
+        next = turn++ % 4;
+        refusal_then_read(1, domain_base(domain) + read_only[index], 1, read_address[next], read_value[next]);
+      end
+      foreach (undecoded[index]) begin
+        for (int write = 0; write < 2; write++) begin
+          next = turn++ % 4;
+          refusal_then_read(write, domain_base(domain) + undecoded[index], 1, read_address[next], read_value[next]);
+        end
+      end
+    end
+    refusal_then_read(1, 16'hC000, 1, read_address[0], read_value[0]);
+    refusal_then_read(0, 16'hFFFF, 1, read_address[1], read_value[1]);
+    refusal_then_read(0, REG_TIME_SNAP, 1, read_address[2], read_value[2]);
+    refusal_then_read(1, REG_ID, 1, read_address[3], read_value[3]);
+    for (int dir = 0; dir < 2; dir++)
+      reg_expect(domain_base(dir) + 16'h2A5, model.table_shadow[dir][16'h2A5], "table entry after the refusals");
+    check_counters("drop counters after the refusals");
+    check_aggregate("aggregate count after the refusals");
+
+    // refusals to domain A in its clear walk; a read of A waits for the walk's end
+    pulse_reset(0, 5);
+    cycles(0, 40);
+    refusal_then_read(1, domain_base(0) + OFS_AGG_COUNT, 1, domain_base(1) + OFS_AGG, 39'd413);
+    refusal_then_read(0, domain_base(0) + 16'h0C00, 1, domain_base(0) + OFS_AGG, 39'd512);
+    wait_resumed(0, "remote_refusal");
+    wait_resumed(1, "remote_refusal");
+
+    // read-only registers with packets held in a slot
+    for (int dir = 0; dir < 2; dir++) begin
+      setup_path(dir, 16'h2B0, 16'h6B0, 2, 1, 17, 0);
+      model.sink_hold[dir] = 1;
+      send_one(dir, 16'h2B0, length_for(17), packet);
+    end
+    wait_settled();
+    check_aggregate("aggregate count with a packet held");
+    for (int dir = 0; dir < 2; dir++) begin
+      reg_expect(domain_base(dir) + OFS_WRITER + 16'(32 * 2 + 1), 39'd0, "writer status of a busy slot");
+      model.sink_hold[dir] = 0;
+    end
+  endtask
+
+  task automatic run_remote_refusal();
+    power_on();
+    remote_refusal_cases();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: paths on the upper slots (high_slots)
+  // ==========================================================================
+
+  // One path per bank and direction on each slot from 8 up, or from 0 when PATHS is 8, with budgets spread
+  // over 17 to 128 and four packets of Length 0 to 255 on each. Then every slot of every bank at once.
+  task automatic run_high_slots();
+    int       first_slot;
+    int       rounds;
+    int       share;
+    int       length;
+    tb_packet packet;
+    first_slot = (PATHS > 8) ? 8 : 0;
+    rounds     = PATHS - first_slot;
+    power_on();
+    if (first_slot == 0) model.note("high_slots: PATHS is 8, so slots 0 to 7 are run");
+    else model.note($sformatf("high_slots: PATHS is %0d, slots 8 to %0d are run", PATHS, PATHS - 1));
+    model.source_bypass[AB] = 1;
+    model.source_bypass[BA] = 1;
+
+    for (int round = 0; round < rounds && model.errors == 0; round++) begin
+      for (int dir = 0; dir < 2; dir++) begin
+        for (int bank = 0; bank < 4; bank++)
+          setup_path(dir, 16'h0E0 + bank, 16'h400 + 16'h10 * round + bank, bank, first_slot + round,
+                     17 + (111 * (4 * round + bank)) / (4 * rounds - 1), (37 * round + 32 * bank + 11 * dir) % 128);
+      end
+      for (int index = 0; index < 4; index++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int dir = 0; dir < 2; dir++) begin
+            length = (index == 0) ? 0 : (index == 1) ? 255 : $urandom_range(255);
+            send_one(dir, 16'h0E0 + bank, length, packet);
+          end
+        end
+      end
+      wait_quiet();
+    end
+
+    // every slot at once, 128 / PATHS beats each, random traffic with egress stalls
+    if (model.errors == 0) begin
+      share = 128 / PATHS;
+      for (int dir = 0; dir < 2; dir++) begin
+        gen_paths[dir].delete();
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int slot = 0; slot < PATHS; slot++) begin
+            setup_path(dir, 16'h200 + PATHS * bank + slot, 16'h600 + PATHS * bank + slot, bank, slot, share,
+                       share * slot, slot % 8 == 7);
+            gen_paths[dir].push_back(16'h200 + PATHS * bank + slot);
+          end
+        end
+        gen_min_beats[dir] = 1;
+        gen_max_beats[dir] = (share < 17) ? share : 17;
+        gen_bubble[dir] = 10;
+        model.sink_stall_pct[dir] = 20;
+      end
+      snapshot();
+      gen_on[AB] = 1;
+      gen_on[BA] = 1;
+      #3000;
+      gen_on[AB] = 0;
+      gen_on[BA] = 0;
+      wait_sent(AB);
+      wait_sent(BA);
+      for (int dir = 0; dir < 2; dir++) model.sink_stall_pct[dir] = 0;
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
   // Each run has its own process, so the simulator builds each as a separate routine rather than one very
   // large one, which keeps the bench's compile time down.
-  localparam string RUNS [12] = '{"workload", "reset_a", "reset_b", "reset_cfg", "single_beat", "regions",
-                                  "timesync", "drops", "reconfig", "ring", "fairness", "flush"};
+  localparam string RUNS [15] = '{"workload", "reset_a", "reset_b", "reset_cfg", "single_beat", "regions",
+                                  "timesync", "drops", "reconfig", "ring", "fairness", "flush", "load_release",
+                                  "remote_refusal", "high_slots"};
 
   function automatic bit selected(input string name);
     string chosen;
@@ -3035,9 +3450,12 @@ module gulch_idb_tb;
   initial if (selected("ring")) run_ring();
   initial if (selected("fairness")) run_fairness();
   initial if (selected("flush")) run_flush();
+  initial if (selected("load_release")) run_load_release();
+  initial if (selected("remote_refusal")) run_remote_refusal();
+  initial if (selected("high_slots")) run_high_slots();
 
   initial begin
-    #(selected("drops") ? 200000 : selected("flush") ? 160000 : 80000);
+    #(selected("drops") ? 200000 : (selected("flush") || selected("high_slots")) ? 160000 : 80000);
     $display("BENCH FAIL watchdog: %s still running at %0.1f ns", test_name, $realtime);
     $finish;
   end

@@ -8,7 +8,13 @@ package gulch_tb_pkg;
   // Constants
   // ==========================================================================
 
+  // A build that defines GULCH_PATHS gives the design the same value; the
+  // netlists have no parameter and keep the default of 8.
+`ifdef GULCH_PATHS
+  localparam int          PATHS      = `GULCH_PATHS;
+`else
   localparam int          PATHS      = 8;
+`endif
   localparam int          AB         = 0;
   localparam int          BA         = 1;
   localparam logic [7:0]  NODE_ID    = 8'h1D;
@@ -49,6 +55,8 @@ package gulch_tb_pkg;
   localparam int MAL_LONG      = 2;
   localparam int MAL_LAST_KEEP = 3;
   localparam int MAL_MID_KEEP  = 4;
+  localparam int MAL_LAST_AT   = 5;
+  localparam int MAL_KEEP_AT   = 6;
 
   // ==========================================================================
   // Header and entry helpers
@@ -118,6 +126,7 @@ package gulch_tb_pkg;
     byte unsigned     bytes[];
     bit               bad_hec;
     int               malform;
+    int               malform_beat;
     bit               ignore_credits;
     int               gap;
     int               bubble_pct;
@@ -173,6 +182,7 @@ package gulch_tb_pkg;
       sent = n;
       if (malform == MAL_SHORT) sent = n - 1;
       if (malform == MAL_LONG) sent = n + 1;
+      if (malform == MAL_LAST_AT) sent = malform_beat + 1;
       data.delete();
       keep.delete();
       last.delete();
@@ -186,6 +196,8 @@ package gulch_tb_pkg;
         mask = (beat == n - 1) ? keep_of_last(length) : 16'hFFFF;
         if (malform == MAL_LAST_KEEP && beat == n - 1) mask = (mask == 16'hFFFF) ? 16'h7FFF : {mask[14:0], 1'b1};
         if (malform == MAL_MID_KEEP && beat == 0) mask = 16'h7FFF;
+        if (malform == MAL_KEEP_AT && beat == malform_beat)
+          mask = (beat == n - 1) ? ((mask == 16'hFFFF) ? 16'h7FFF : {mask[14:0], 1'b1}) : 16'hFFFF ^ (16'h1 << beat);
         data.push_back(word);
         keep.push_back(mask);
         last.push_back(beat == sent - 1);
@@ -333,12 +345,17 @@ package gulch_tb_pkg;
     bit               flush_active [2];
     realtime          flush_fall [2];
 
+    // credit records of one HopID per direction, as they arrive
+    int               record_hop [2];
+    int               record_log [2][$];
+
     function new();
       period[0] = 0.909;
       period[1] = 1.0;
       for (int dir = 0; dir < 2; dir++) begin
         agg_budget[dir] = AGG_RESET;
         sink_stall_pct[dir] = 0;
+        record_hop[dir] = -1;
         flush_fall[dir] = -1.0e9;
         for (int hop = 0; hop < 2048; hop++) begin
           table_shadow[dir][hop] = '0;
@@ -578,6 +595,7 @@ package gulch_tb_pkg;
 
     function void on_credit(int dir, int hopid, int count);
       last_credit_time[dir] = $realtime;
+      if (hopid == record_hop[dir]) record_log[dir].push_back(count);
       if (count == 0) begin
         fail($sformatf("dir %0d HopID 0x%0h: credit record of count 0", dir, hopid));
         return;

@@ -458,13 +458,17 @@ module bank_writer
           end
         end
 
-        // A released packet leaves the restart armed, so a second load before
-        // the next commit must not toggle the bit back.
+        // A load writes from the region's base, so the write position
+        // restarts with it; a loaded packet that is released or cut by a flush
+        // leaves the next packet at the base, where the reader restarts. Such
+        // a packet also leaves the restart armed, so a second load before the
+        // next commit must not toggle the bit back.
         if (commit && op_hit[slot]) begin
           packet_count[slot]  <= packet_count[slot] + 8'd1;
           write_offset[slot]  <= next_offset;
           restart_armed[slot] <= 1'b0;
         end else if (load && b1_hit[slot]) begin
+          write_offset[slot]  <= '0;
           restart_armed[slot] <= 1'b1;
         end
       end

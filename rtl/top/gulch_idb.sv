@@ -292,7 +292,9 @@ module gulch_idb #(
   // Crossing banks
   // ==========================================================================
 
-  crossing_bank u_bank0 (
+  crossing_bank #(
+    .PATHS (PATHS)
+  ) u_bank0 (
     .clk_a          (clk_a),
     .a_rst_n        (a_bank_rst_n),
     .a_flush        (a_bank_flush),
@@ -363,7 +365,9 @@ module gulch_idb #(
     .scan_out       (scan_out[1:0])
   );
 
-  crossing_bank u_bank1 (
+  crossing_bank #(
+    .PATHS (PATHS)
+  ) u_bank1 (
     .clk_a          (clk_a),
     .a_rst_n        (a_bank_rst_n),
     .a_flush        (a_bank_flush),
@@ -434,7 +438,9 @@ module gulch_idb #(
     .scan_out       (scan_out[3:2])
   );
 
-  crossing_bank u_bank2 (
+  crossing_bank #(
+    .PATHS (PATHS)
+  ) u_bank2 (
     .clk_a          (clk_a),
     .a_rst_n        (a_bank_rst_n),
     .a_flush        (a_bank_flush),
@@ -505,7 +511,9 @@ module gulch_idb #(
     .scan_out       (scan_out[5:4])
   );
 
-  crossing_bank u_bank3 (
+  crossing_bank #(
+    .PATHS (PATHS)
+  ) u_bank3 (
     .clk_a          (clk_a),
     .a_rst_n        (a_bank_rst_n),
     .a_flush        (a_bank_flush),

@@ -171,16 +171,32 @@ module ring_node #(
   logic start;
   logic refuse;
   logic target_b;
+  logic remote_writable;
+  logic remote_read_only;
+  logic remote_refused;
   logic budget_bad;
   logic slot_bad;
   logic finish;
   logic finish_error;
 
-  assign start      = data_word && command_remote && !busy;
-  assign target_b   = command_addr[15];
-  assign budget_bad = command_write && command_addr[13:11] == 3'b000 && ring_in_data[25:18] > 8'd128;
-  assign slot_bad   = (command_addr[13:7] == 7'h12 || command_addr[13:7] == 7'h14) && command_addr[4:0] >= 5'(PATHS);
-  assign refuse     = command_snap ? (a_reset || b_reset) : (budget_bad || slot_bad || (target_b ? b_reset : a_reset));
+  // Remote map of a domain: the table entries and the aggregate budget are
+  // writable; the aggregate count, drop counters 0 to 6, slot status and the
+  // time offset are read only; every other address is undecoded. An
+  // undecoded address, a write to a read-only register, a slot status
+  // address with a slot of PATHS or more and a table write with a budget
+  // above 128 are refused without starting an access.
+  assign start            = data_word && command_remote && !busy;
+  assign target_b         = command_addr[15];
+  assign remote_writable  = command_addr[13:11] == 3'b000 || command_addr[13:0] == 14'h0800;
+  assign remote_read_only = command_addr[13:0] == 14'h0801
+                         || (command_addr[13:3] == 11'h102 && command_addr[2:0] != 3'd7)
+                         || command_addr[13:7] == 7'h12 || command_addr[13:7] == 7'h14
+                         || command_addr[13:1] == 13'h0580;
+  assign budget_bad       = command_write && command_addr[13:11] == 3'b000 && ring_in_data[25:18] > 8'd128;
+  assign slot_bad         = (command_addr[13:7] == 7'h12 || command_addr[13:7] == 7'h14) && command_addr[4:0] >= 5'(PATHS);
+  assign remote_refused   = command_write ? !remote_writable : !(remote_writable || remote_read_only);
+  assign refuse           = command_snap ? (a_reset || b_reset)
+                          : (remote_refused || budget_bad || slot_bad || (target_b ? b_reset : a_reset));
 
   // held across the crossing, so kept through a ring reset
   always_ff @(posedge clk) begin
