@@ -104,6 +104,7 @@ include tools/tools.mk
 -include tests/checks.mk
 -include tools/checks_tools.mk
 -include tools/saturation_bench.mk
+-include tools/bench_paths.mk
 -include tests/formal/formal.mk
 
 # The model checker comes from Debian's packages
@@ -151,6 +152,7 @@ PHASES         := $(BUILD)/signoff/phases.txt
 ifeq ($(VARIANT),strip)
 OWN_CHECKS     := check-cells views-check scan-check x-check checks-bad formal-mutant98 \
                   formal-mutant98-bad saturation-bench saturation-bench-bad saturation-bench-mutant \
+                  bench-paths bench-faults-bad \
                   cell-bars cell-bars-bad formal-mutant98-assumptions formal-mutant98-assumptions-bad \
                   formal-mutant98-assumptions-counts
 else

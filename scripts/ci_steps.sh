@@ -54,8 +54,9 @@ count_step() {
   fi
 }
 
-# function and lock
+# function and lock; the bench at PATHS 24 and on the restored faults
 step lib          make lib check-cells
+step bench_paths  make bench-paths bench-faults-bad
 background_step bench_top  signoff_step "$BUILD/signoff/ci_bench_gulch_idb" signoff/gulch_idb.toml --only lock,design,bench,coverage,mutants -j 6
 background_step bench_bank signoff_step "$BUILD/signoff/ci_bench_crossing_bank" signoff/crossing_bank.toml --only lock,design,bench,coverage,mutants -j 6
 wait
