@@ -599,35 +599,35 @@ what caused it, and the change of release 1.3 that was to remove it, with the
 reason. Run r18 records the trials, run r19 the first build of the release and run
 r20 the recovery and the release.
 
-=====================  ===========  =======  ============================================================
-Class                  Bank, top    um2      Cause and change
-=====================  ===========  =======  ============================================================
-hold, input ports      824, 1,412   72, 134  data launched at the mean arrival meet a port register
-                                             clocked later, with 5% late derate on its own branch: about
-                                             45 ps at the top. Tried: port registers one tree level up
-                                             (the hold moved to their outputs, so taken back), and the
-                                             slower BUFx2 RVT port buffer, which stays
-hold, memory pins      769, 406     70, 34   the buffer memories' write inputs need 50 ps of hold. The
-                                             write clock pin goes one tree level up, since the write port
-                                             has no outputs and its paths have most of the cycle
-hold, scan links       467, 916     34, 74   the bank's 15 ps aim padded links that met hold. The aim is
-                                             6 ps, with the routed ECO mending every end under it on
-                                             extracted wires, within 1 ps of sign-off
-hold, other            2, 131       0, 10    as scan links
-repeaters, strip       0, 12,933    0, 1,117 timing-driven placement bought repeaters at overflows of 0.3
-                                             and 0.18 while cells still moved (inverter pairs, some
-                                             stacked). It now keeps none; nets over 150 um get BUFx4 or
-                                             larger at most 150 um apart before the stock repair. A BUFx4
-                                             stage of 150 um on M4 and M6 (20 and 12 ohm/um, 0.19 and
-                                             0.18 fF/um) takes about 75 ps at SS with an edge of about
-                                             120 ps, under the 200 ps that the 20% margin leaves of the
-                                             250 ps limit
-repeaters, bank        781, 0       62, 0    as the strip's, with nets under 150 um
-port buffers           705, 788     60, 64   sign-off asks for one at every port that switches. They stay,
-                                             as BUFx2 RVT, the smallest plain buffer
-clock tree             233, 648     39, 113  kept; the tree step also sizes the clock gates up (12 and
-                                             151 um2), which its 30 ps slew aim needs
-=====================  ===========  =======  ============================================================
+=====================  ===========  ========  ============================================================
+Class                  Bank, top    um2       Cause and change
+=====================  ===========  ========  ============================================================
+hold, input ports      824, 1,412   72, 134   data launched at the mean arrival meet a port register
+                                              clocked later, with 5% late derate on its own branch: about
+                                              45 ps at the top. Tried: port registers one tree level up
+                                              (the hold moved to their outputs, so taken back), and the
+                                              slower BUFx2 RVT port buffer, which stays
+hold, memory pins      769, 406     70, 34    the buffer memories' write inputs need 50 ps of hold. The
+                                              write clock pin goes one tree level up, since the write port
+                                              has no outputs and its paths have most of the cycle
+hold, scan links       467, 916     34, 74    the bank's 15 ps aim padded links that met hold. The aim is
+                                              6 ps, with the routed ECO mending every end under it on
+                                              extracted wires, within 1 ps of sign-off
+hold, other            2, 131       0, 10     as scan links
+repeaters, strip       0, 12,933    0, 1,117  timing-driven placement bought repeaters at overflows of 0.3
+                                              and 0.18 while cells still moved (inverter pairs, some
+                                              stacked). It now keeps none; nets over 150 um get BUFx4 or
+                                              larger at most 150 um apart before the stock repair. A BUFx4
+                                              stage of 150 um on M4 and M6 (20 and 12 ohm/um, 0.19 and
+                                              0.18 fF/um) takes about 75 ps at SS with an edge of about
+                                              120 ps, under the 200 ps that the 20% margin leaves of the
+                                              250 ps limit
+repeaters, bank        781, 0       62, 0     as the strip's, with nets under 150 um
+port buffers           705, 788     60, 64    sign-off asks for one at every port that switches. They stay,
+                                              as BUFx2 RVT, the smallest plain buffer
+clock tree             233, 648     39, 113   kept; the tree step also sizes the clock gates up (12 and
+                                              151 um2), which its 30 ps slew aim needs
+=====================  ===========  ========  ============================================================
 
 The shared AB write bus limits the top: each bit is one net from the center to
 all four banks, setup repair behind the tree starts it about 1 ns short and
