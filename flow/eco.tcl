@@ -117,9 +117,19 @@ proc legalise_and_route { before stem } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 1071 "$stem: [dict size $touched] nets rerouted"
+
+  # A repair that is taken back can still leave the nets that it tried
+  # without wires, so every such net is routed as well.
+  set unwired 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL" &&
+         [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr unwired
+    }
+  }
+  utl::info FLW 1071 "$stem: [dict size $touched] nets rerouted, $unwired nets without wires"
   global_route -end_incremental
-  if { [dict size $touched] > 0 } {
+  if { [dict size $touched] > 0 || $unwired > 0 } {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_${stem}_drc.rpt -verbose 1
   }
   filler_placement $::env(FILL_CELLS)
