@@ -119,11 +119,7 @@ module gulch_idb_tb;
   wire  [31:0]  ring_out_data;
   wire  [10:0]  scan_out;
 
-`ifdef GULCH_PATHS
-  gulch_idb #(.PATHS(`GULCH_PATHS)) dut (
-`else
   gulch_idb dut (
-`endif
     .clk_a          (clk_a),
     .rst_a_n        (rst_a_n),
     .a_rx_tdata     (a_rx_tdata),

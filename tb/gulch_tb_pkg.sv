@@ -8,8 +8,7 @@ package gulch_tb_pkg;
   // Constants
   // ==========================================================================
 
-  // A build that defines GULCH_PATHS gives the design the same value; the
-  // netlists have no parameter and keep the default of 8.
+  // GULCH_PATHS sets the path slots of the whole build, the design's too
 `ifdef GULCH_PATHS
   localparam int          PATHS      = `GULCH_PATHS;
 `else

@@ -5,7 +5,7 @@
 module crossing_bank
   import gulch_pkg::*;
 #(
-  parameter int PATHS = 8
+  parameter int PATHS = BUILD_PATHS
 ) (
   // clk_a side
   input  logic         clk_a,

@@ -4,6 +4,14 @@
 
 package gulch_pkg;
 
+  // Path slots per bank and direction of the build. The banks are hardened
+  // with it and take no value from the top.
+`ifdef GULCH_PATHS
+  localparam int BUILD_PATHS = `GULCH_PATHS;
+`else
+  localparam int BUILD_PATHS = 8;
+`endif
+
   // header fields of beat 0
   localparam int HDR_PDF_LSB    = 0;
   localparam int HDR_SUPP_BIT   = 4;

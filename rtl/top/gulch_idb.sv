@@ -3,7 +3,7 @@
 // ============================================================================
 
 module gulch_idb #(
-  parameter int         PATHS   = 8,
+  parameter int         PATHS   = gulch_pkg::BUILD_PATHS,
   parameter logic [7:0] NODE_ID = 8'h1D
 ) (
   // domain A
@@ -292,9 +292,14 @@ module gulch_idb #(
   // Crossing banks
   // ==========================================================================
 
-  crossing_bank #(
-    .PATHS (PATHS)
-  ) u_bank0 (
+  // The banks take the build's PATHS, so a top parameter of another value
+  // would leave its slots above theirs.
+  if (PATHS != gulch_pkg::BUILD_PATHS) begin : g_paths_mismatch
+    $error("gulch_idb: PATHS is %0d, the banks' is %0d; set GULCH_PATHS for the build", PATHS,
+           gulch_pkg::BUILD_PATHS);
+  end
+
+  crossing_bank u_bank0 (
     .clk_a          (clk_a),
     .a_rst_n        (a_bank_rst_n),
     .a_flush        (a_bank_flush),
@@ -365,9 +370,7 @@ module gulch_idb #(
     .scan_out       (scan_out[1:0])
   );
 
-  crossing_bank #(
-    .PATHS (PATHS)
-  ) u_bank1 (
+  crossing_bank u_bank1 (
     .clk_a          (clk_a),
     .a_rst_n        (a_bank_rst_n),
     .a_flush        (a_bank_flush),
@@ -438,9 +441,7 @@ module gulch_idb #(
     .scan_out       (scan_out[3:2])
   );
 
-  crossing_bank #(
-    .PATHS (PATHS)
-  ) u_bank2 (
+  crossing_bank u_bank2 (
     .clk_a          (clk_a),
     .a_rst_n        (a_bank_rst_n),
     .a_flush        (a_bank_flush),
@@ -511,9 +512,7 @@ module gulch_idb #(
     .scan_out       (scan_out[5:4])
   );
 
-  crossing_bank #(
-    .PATHS (PATHS)
-  ) u_bank3 (
+  crossing_bank u_bank3 (
     .clk_a          (clk_a),
     .a_rst_n        (a_bank_rst_n),
     .a_flush        (a_bank_flush),
