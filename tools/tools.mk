@@ -18,9 +18,7 @@ COMMON_RTL     := rtl/common/gulch_pkg.sv \
                   $(filter-out rtl/common/gulch_pkg.sv rtl/common/clock_gate.sv rtl/common/reset_bypass.sv,$(sort $(wildcard rtl/common/*.sv))) \
                   scripts/clock_gate_cell.sv scripts/reset_bypass_cell.sv
 BANK_RTL       := $(COMMON_RTL) $(sort $(wildcard rtl/bank/*.sv))
-# The top also reads the bank's declaration, which takes its PATHS; the
-# partition's Liberty cell then takes the place of that text.
-TOP_RTL        := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/bank/crossing_bank.sv
+TOP_RTL        := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 SRAM_LIB       := $(LIB_DIR)/sram_2clk_128x64.lib
 TABLE_LIB      := $(PLATFORM)/lib/NLDM/fakeram7_2048x39.lib
