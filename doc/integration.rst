@@ -14,6 +14,11 @@ It routes signals on M1 to M7 and carries power on M8 and M9. Ports and behaviou
 are given in the Gulch-IDB interface specification, and the floorplan in the
 Gulch-IDB implementation plan.
 
+The path slots per bank and direction (PATHS, 8 as delivered) are set for the whole
+build by the macro GULCH_PATHS, because the banks are hardened with that value. The
+parameter PATHS of gulch_idb takes it by default, and elaboration stops with an error
+when the parameter is given another value.
+
 Layout figures below are those of run r12 (commit e0b5c64) unless they name
 run r20, the build of release 1.3, whose layouts the hand-off views of section 10
 are built from. Pins, outline, grid and pads are the same in both.

@@ -40,6 +40,7 @@ clock gate wrapper                     clock_gate
 synchronizer wrapper                   sync_2ff
 reset synchronizer                     reset_sync
 sizing parameter                       PATHS, slots per bank and direction, 8
+build's PATHS, for top and banks       macro GULCH_PATHS, package BUILD_PATHS
 modes                                  func, shift
 clocks                                 clk_a, clk_b, clk_cfg
 resets, active low                     rst_a_n, rst_b_n, rst_cfg_n
