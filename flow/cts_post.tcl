@@ -97,17 +97,45 @@ foreach record $::memory_clock_pins {
       }
     }
   }
-  $iterm connect $leaf
+  set strongest [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+  set driver "NULL"
+  foreach leaf_iterm [$leaf getITerms] {
+    if { [$leaf_iterm isOutputSignal] } {
+      set driver [$leaf_iterm getInst]
+    }
+  }
+
+  # Where the registers lie far from the memories, a pin hung on a leaf
+  # drags a long wire and its load onto that leaf's registers. The pin then
+  # gets a tree cell of its own at the level of the leaf's driver, fed by
+  # the driver's input and placed at the pin.
+  if { [env_var_equals MEMORY_CLOCK_BUFFERS 1] && $driver != "NULL" &&
+       [string match BUF* [[$driver getMaster] getName]] } {
+    set source [[$driver findITerm A] getNet]
+    set name "clkbuf_memory_[incr ::memory_clock_buffers]"
+    set buffer [odb::dbInst_create $block $strongest $name]
+    set net [odb::dbNet_create $block "clknet_memory_$::memory_clock_buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 1052 "$inst_name/$pin on $name, fed by [$source getName]\
+      ([expr { $best_distance / 1000.0 }] um from the nearest register of [$leaf getName])"
+    continue
+  }
 
   # The memory's pin and its wire slow the net's edges, so its driver takes
   # the largest tree cell.
-  set strongest [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
-  foreach leaf_iterm [$leaf getITerms] {
-    if { [$leaf_iterm isOutputSignal] } {
-      [$leaf_iterm getInst] swapMaster $strongest
-    }
+  $iterm connect $leaf
+  if { $driver != "NULL" } {
+    $driver swapMaster $strongest
   }
   utl::info FLW 1051 "$inst_name/$pin on [$leaf getName] ([expr { $best_distance / 1000.0 }] um from its nearest register)"
+}
+if { [info exists ::memory_clock_buffers] } {
+  global_connect
 }
 
 # ----------------------------------------------------------------------------

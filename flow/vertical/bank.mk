@@ -27,3 +27,9 @@ export BUFFER_BAND_GAP      = 4.0
 # (run r23).
 export PIN_CLUSTER_START    = 66.88
 export PIN_CLUSTER_END      = 130.76
+
+# The buffer memories' clock pins get tree cells of their own. The registers
+# lie far from the stacked memories here, and pins hung on register leaves
+# up to 37 um away slowed those leaves' edges (93 ps at TT) and made their
+# port registers late by up to 66 ps (run r25).
+export MEMORY_CLOCK_BUFFERS = 1
