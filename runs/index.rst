@@ -48,6 +48,10 @@ r19     release 1.3         gulch_idb        +57.0        0.000     +7.5      42
 r20     routed, trials      gulch_idb        +11.7        0.000     +7.2      42        0     7,788 logic, recovery on the routed top (e11c)
 r20     sign-off            crossing_bank    +11.4        0.000     +6.5      0         0     3,266 logic, 19,388 (as r19), release bars
 r20     release 1.3         gulch_idb        +11.7        0.000     +7.2      42        0     7,788 logic, 46,454, goals met
+r25     sign-off            crossing_bank    +14.4        0.000     +6.2      9         0     3,282 logic, 19,381, release bars
+r25     release 2.2         gulch_idb        +9.9         0.000     +5.1      28        0     7,811 logic, 45,752, strip
+r25     sign-off            crossing_bank    +12.2        0.000     +6.8      1         0     3,272 logic, 19,495, vertical
+r25     release 2.2         gulch_idb        +10.2        0.000     +6.3      2         0     7,931 logic, 47,465, vertical
 ======  ==================  ===============  ===========  ========  ========  ========  ====  ===========================
 
 The records below give cause, fix and figures for each run.
@@ -78,3 +82,4 @@ The records below give cause, fix and figures for each run.
    r22_release_2_0
    r23_vertical_floorplan
    r24_release_2_1
+   r25_release_2_2
