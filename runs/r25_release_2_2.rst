@@ -31,8 +31,10 @@ remote refusals    the ring node decodes each domain's         remote_refusal (i
 =================  ==========================================  ==============================================
 
 The write position had a second way into the same stale state: a loaded
-packet cut by a flush leaves no commit either. The load now restarts the
-position whatever follows it, and load_release also cuts loaded packets by a
+packet cut by a flush leaves no commit either. The other ends of a header
+never load (budget and mismatch drops, a one-beat malformed packet), and a
+clear resets the position with the rest of the slot. The load now restarts
+the position whatever follows it, and load_release also cuts loaded packets by a
 reset of the destination domain and sends the path's next packets after the
 resume. Those flush cases pass on release 2.1's RTL as well, so they guard
 the mend without having shown the fault.
