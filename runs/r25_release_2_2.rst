@@ -182,9 +182,19 @@ shift FF   +501.7 / +5.5 ps             +515.1 / +7.7 ps
 =========  ===========================  ===========================
 
 Under the release bars, in the working checkout with runs/signoff.csv of the
-runs above: the strip's bank gave SIGNOFF PASS (29 checks, record 18 of
-18), and so did the derivative's bank. The tops were not run under the release
-bars for these records.
+runs above (7405a59, whose later commits change records alone):
+
+=============  ================  ==============================  ================
+Outline        Level             Verdict                         Time (UTC)
+=============  ================  ==============================  ================
+strip          crossing_bank     SIGNOFF PASS, 29, record 18/18  11:25 to 11:49
+vertical       crossing_bank     SIGNOFF PASS, 29, record 18/18  12:12 to 12:32
+strip          gulch_idb         SIGNOFF PASS, 30, record 18/18  12:41 to 13:15
+vertical       gulch_idb         SIGNOFF PASS, 30, record 18/18  13:19 to 13:52
+=============  ================  ==============================  ================
+
+The banks ran at 4 jobs, each beside a top's whole run; the tops at 8 jobs,
+one after the other.
 
 ``make layout-digests`` on the strip's build gave the same digests before
 and after the commits that follow 5af4328 (the derivative's clock cells and

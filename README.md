@@ -44,9 +44,9 @@ outlines anew (run r25).
   bank's first run on the mended RTL failed on hold, clock slew and port
   skew, cured by giving the memories' clock pins tree cells of their own
   (905cf54).
-- Under the release bars: the strip's bank and the derivative's bank gave
-  SIGNOFF PASS (29 checks each, record 18 of 18). The tops were not run
-  under the release bars for this README's figures.
+- Under the release bars, in the working checkout at 7405a59 with the
+  runs' figures in runs/signoff.csv: SIGNOFF PASS at both levels of both
+  outlines (banks 29 checks, tops 30 checks, record 18 of 18 each).
 
 The sign-off command is a tool the project needs; tools/ names the other tools
 and the steps they run. The lock check is N/A in the fresh clones, which have
@@ -264,8 +264,8 @@ cell-use report, constraints for both modes with clk_a at 833 ps, synthesis,
 the layout of both levels to GDS with scan, clock trees, routing and the
 scripted ECO stage with the top's recovery, the hand-off views of both
 levels, the whole sign-off of both levels at 833 ps (SIGNOFF PASS, run r25)
-with every goal of release 2.0 that sign-off measures, its bank under the
-release bars (SIGNOFF PASS), and the
+with every goal of release 2.0 that sign-off measures, both levels under the
+release bars (SIGNOFF PASS, run r25), and the
 project's own checks on the same layouts: flat timing of both levels
 together in both modes at SS and FF, scan shift through all eleven chains,
 the four-state check on the RTL and the netlists, cell use, the cell bars,
@@ -277,8 +277,8 @@ Closed, vertical derivative (release 2.2): the plan of its floorplan and its
 review, the layout of both levels to GDS from the same scripts with the
 derivative's settings, the hand-off views of both levels, its whole sign-off
 at both levels (SIGNOFF PASS, run r25) with every goal of release 2.0 that
-sign-off measures, its bank under the release bars (SIGNOFF PASS), and the
-own checks of its layout but the global route check: the floorplan check
+sign-off measures, both levels under the release bars (SIGNOFF PASS), and
+the own checks of its layout but the global route check: the floorplan check
 with its bad case, the global route check's bad cases, flat timing in both
 modes at SS and FF, scan shift through all eleven chains, the four-state
 check on its netlists, cell use, the cell bars and the views' read-back with
