@@ -227,8 +227,9 @@ edge after the clk_a edge that samples a_time.
 ==========
 
 After a domain's reset the table of its source direction is all zero. A ring access
-waits for the clear walk, so software can start writing at once. The table of a
-direction is programmed as follows:
+waits for the clear walk, so software can start writing 4 cycles of the domain's
+clock plus 3 clk_cfg cycles after its reset pin rises. The table of a direction is
+programmed as follows:
 
 1. Assign each path a bank (0 to 3), a slot from 0 to PATHS - 1 (0 to 7 as
    delivered) and a region of its budget in beats, for up to 4 x PATHS paths per
@@ -254,8 +255,8 @@ changed only by the sequence of the Gulch-IDB interface specification, section 1
 and when that changes the budget the core adds the difference between the new and
 the old budget to the path's counter.
 
-For full rate on one path the budget must cover the credit round trip, 21.45 + 1.91
-(n - 1) beats for AB and 22.45 + 1.91 (n - 1) for BA with n-beat packets, rounded up
+For full rate on one path the budget must cover the credit round trip, 21.45 + 1.909
+(n - 1) beats for AB and 22.45 + 1.909 (n - 1) for BA with n-beat packets, rounded up
 (52 and 53 for 17-beat packets; Gulch-IDB implementation plan, section 5.4). That figure assumes a core that can send a beat two cycles after a credit
 record appears on its pins.
 

@@ -323,8 +323,8 @@ two cycles after the record appears on its crd pins.
 =========  ========  ======================================  =========
 Direction  One beat  n beats                                 17 beats
 =========  ========  ======================================  =========
-AB         22        21.45 + 1.91 (n - 1), rounded up        52
-BA         23        22.45 + 1.91 (n - 1), rounded up        53
+AB         22        21.45 + 1.909 (n - 1), rounded up       52
+BA         23        22.45 + 1.909 (n - 1), rounded up       53
 =========  ========  ======================================  =========
 
 7 Egress
@@ -414,9 +414,10 @@ address, a write to a read-only register (local or remote), a read of TIME_SNAP,
 slot status address with a slot of PATHS or more, and a table write with a budget
 above 128. A refusal sets error. Whether it also sets done is free. A refused local
 access leaves the register unchanged, and a refused read passes its data word
-unchanged. A remote access to a domain in reset fails with error, as does one whose
-data word arrives within three clk_cfg cycles after the domain's reset pin rises. A
-later one waits until the domain's clear walk ends and is then performed. Only a
+unchanged. A remote access to a domain in reset fails with error. One whose data word
+arrives less than 4 cycles of the domain's clock plus 3 clk_cfg cycles after the
+domain's reset pin rises either fails with error or waits until the clear walk ends
+and is then performed. A later one waits for the walk and is then performed. Only a
 successful remote read changes RDATA and RDATA_HI.
 
 9.3 Address map
@@ -632,8 +633,9 @@ or resource.
        the old or the new entry whole. Every packet whose header is taken after
        STATUS.done of the write is read as 1 uses the new entry.
    * - Ring access and the clear walk
-     - The access waits until the walk ends and is then performed. A read returns the
-       value after the walk.
+     - The access waits until the walk ends and is then performed, except that one
+       within the window after the reset pin rises (section 9.2) may fail with error
+       instead. A read returns the value after the walk.
    * - Ring access and a reset of its domain
      - An access that has not ended when its domain is reset ends with
        STATUS.error. A write may or may not reach the table, but the walk after the

@@ -241,9 +241,9 @@ slower clock, so a beat is in flight for every nanosecond of the round trip. AB 
 and 23. A packet of n beats is committed only after its last beat, n - 1 source cycles
 after its header, and the core gathers n credits before it sends the next packet,
 which takes n - 1 more destination cycles of reads. The round trip therefore grows by
-(n - 1)(Ta + Td), which is 1.91 (n - 1) beats at one beat per clk_b cycle in either
-direction. The budgets for full rate on one path are 21.45 + 1.91 (n - 1) beats for AB
-and 22.45 + 1.91 (n - 1) for BA, rounded up, 52 and 53 for 17-beat packets. Two such
+(n - 1)(Ta + Td), which is 1.909 (n - 1) beats at one beat per clk_b cycle in either
+direction. The budgets for full rate on one path are 21.45 + 1.909 (n - 1) beats for AB
+and 22.45 + 1.909 (n - 1) for BA, rounded up, 52 and 53 for 17-beat packets. Two such
 paths fit in the 128 beats of one bank and direction. No bench run measures the rate
 of one path at these budgets yet (planned).
 

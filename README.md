@@ -120,8 +120,8 @@ Changes in release 2.2 (run r25):
   own (MEMORY_CLOCK_BUFFERS); hung on the far register leaves, the pins had
   failed its sign-off on hold, clock slew and port skew.
 - The interface specification, the plan and the integration notes correct
-  the n-beat full-rate budgets (21.45 + 1.91 (n - 1) beats for AB, 22.45 +
-  1.91 (n - 1) for BA), the aggregate give-back window (seven clk_a cycles)
+  the n-beat full-rate budgets (21.45 + 1.909 (n - 1) beats for AB, 22.45 +
+  1.909 (n - 1) for BA), the aggregate give-back window (seven clk_a cycles)
   and the outcome of packets sent with too few credits, and state thirteen
   outcomes that they had left open.
 
